@@ -16,17 +16,18 @@ help:
 	@echo "make ci         what CI runs: benches and mutants, the tile through placement, early checks"
 	@echo "make signoff    every level from a clean checkout through the sign-off command"
 
+# the kit's SRAM model and the bench's clock-gate model stand in for the two library cells
 lint:
-	verilator --lint-only -Wall --top-module srf_engine $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/srf_engine.json"))["files"]))')
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module srf_engine tb/models/lint.vlt $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/srf_engine.json"))["files"]))')
 
 # continuous integration
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-early ci-floorplan-bad
 
-ci-function:
-	$(SIGNOFF) run signoff/force_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/force_tile.ci
-	$(SIGNOFF) run signoff/srf_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/srf_engine.ci
+ci-function: lint
+	$(SIGNOFF) run signoff/force_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/force_tile.ci
+	$(SIGNOFF) run signoff/srf_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/srf_engine.ci
 
 ci-flow: force_tile-ci force_tile-placed
 

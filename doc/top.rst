@@ -20,7 +20,9 @@ instance                             module                       function
 ``u_row_feed``                       ``srf_row_feed``             row bus items, launched on the falling edge
 ``g_column[c].u_tile_north``         ``force_tile``               tile of column c in row 0
 ``g_column[c].u_tile_south``         ``force_tile``               tile of column c in row 1
-``g_column[c].u_reset_stage``        ``srf_reset_column``         the column's reset register, in the middle channel
+``u_reset_channel``                  ``srf_reset_stage``          column reset register, middle of the channel
+``g_column[c].u_reset_tap``          ``srf_reset_stage``          the column's reset tap, in the middle channel
+``g_column[c].u_reset_stage``        ``srf_reset_column``         the column's falling-edge reset register
 ``u_result_capture``                 ``srf_result_capture``       row skid buffers, group count and marker
 ``u_result_fifo``                    ``srf_async_fifo``           result words into ``fab_clk``, 8 x 66 bits
 ``u_reset_core``                     ``srf_reset_core``           compute reset synchronizer and delay
@@ -28,8 +30,9 @@ instance                             module                       function
 ``u_engine_reset``                   ``srf_reset_stage``          reset register of the top's compute logic
 ==================================== ============================ =================================================
 
-Column 0 is the west end of each row. Storage arrays (FIFO entries, the token queue, the thresholds, the group box
-and the marker) are written through one ``srf_clock_gate`` per entry, so their flip-flops need no enable logic.
+Column 0 is the west end of each row. Storage arrays (FIFO entries, the work queue, the token queue, the thresholds,
+the group box and the marker) are written through one ``srf_clock_gate`` per entry, so their flip-flops need no
+enable logic.
 The gates open with ``scan_en``.
 
 Clock domains and crossings
@@ -57,9 +60,19 @@ Crossing FIFOs
 
 ``srf_async_fifo`` holds eight entries with 4-bit binary and Gray pointers on each side. The full flag is
 registered from the pointer after the write and the synchronized read pointer, which can only lag, so the flag is
-never optimistic. The fabric FIFO shows its head entry directly to the decoder. The result FIFO has an output
-register, which keeps an offered word through a clear of the FIFO and returns to zero when the word is taken, so
-``result_data`` comes straight from flip-flops and is zero while ``result_valid`` is low.
+never optimistic. Neither FIFO drives its reader from the storage multiplexer.
+
+The fabric FIFO copies the next two entries into two head slots, and the decoder sees the head slot through a
+multiplexer whose select is a register. A slot is filled from the storage at a registered fetch pointer, one entry
+a cycle, and only in a cycle in which the synchronized write pointer already shows that entry, so a beat reaches
+the decoder one cycle after the pointer shows it. The read pointer moves when the decoder takes the beat, so the
+FIFO still holds eight beats, and a take changes only the slot clock gates and the select. The slots are emptied
+and the fetch pointer returns to the read pointer whenever the compute side is not running, during a clear among
+others.
+
+The result FIFO has an output register, which takes the entry out of the FIFO, keeps an offered word through a
+clear of the FIFO and returns to zero when the word is taken, so ``result_data`` comes straight from flip-flops and
+is zero while ``result_valid`` is low.
 
 The pointers are never cleared by a reset directly, because the other side may still be comparing against them
 and a jump of several Gray bits could show it a false entry. Each side instead runs a clear handshake with the
@@ -87,13 +100,31 @@ Resets
 ------
 
 ``srf_reset_core`` synchronizes ``core_rst_n`` and delays it by seven ``core_clk`` cycles. The delayed reset is
-registered once more in ``u_engine_reset`` for the top's compute logic. Each column's ``u_reset_stage``
-(``srf_reset_column``) samples that register on the falling edge, half a cycle later, for the two tiles of that
-column, so that the reset enters the tiles from a falling-edge launch like every other signal of a channel. The top's compute registers and every tile therefore enter reset eight cycles after
-the synchronizer output falls and leave reset at the same edge, and the row feed's frame counter, which holds
-phase 3 in reset as the tiles' counters do, stays aligned with every tile. ``srf_reset_fabric`` synchronizes
-``fab_rst_n``. In ``test_mode`` both synchronizers and the delay are bypassed by a multiplexer, so the scan tools
-control the resets from the pins.
+registered once more in ``u_engine_reset`` for the top's compute logic.
+
+The tiles take the reset through a registered tree of equal depth for every column. ``u_reset_channel`` sits at
+the middle of the middle channel and takes the delay line's sixth stage, one cycle ahead of ``u_engine_reset``.
+It drives one ``u_reset_tap`` per column, placed beside the column's ``u_reset_stage``, and each path is a full
+cycle. ``u_reset_stage`` (``srf_reset_column``) samples its tap on the falling edge, half a cycle later, for the
+two tiles of the column, so that the reset enters the tiles from a falling-edge launch like every other signal of
+a channel. The tap has the same depth from the synchronizer as ``u_engine_reset``, so the top's compute registers
+and every tile enter reset eight cycles after the synchronizer output falls and leave reset at the same edge, and
+the row feed's frame counter, which holds phase 3 in reset as the tiles' counters do, stays aligned with every
+tile.
+
+=================================== ============ ================================================================
+register                            clock edge   cycles from the synchronizer output to this register's output
+=================================== ============ ================================================================
+``u_reset_core`` delay, stage 6     rising       6
+``u_reset_core`` delay, stage 7     rising       7
+``u_reset_channel``                 rising       7
+``u_engine_reset``                  rising       8
+``g_column[c].u_reset_tap``         rising       8
+``g_column[c].u_reset_stage``       falling      8.5
+=================================== ============ ================================================================
+
+``srf_reset_fabric`` synchronizes ``fab_rst_n``. In ``test_mode`` both synchronizers and the delay are bypassed by
+a multiplexer, so the scan tools control the resets from the pins.
 
 Compute-domain reset alone, counted from the fall of ``core_rst_n``:
 
@@ -157,8 +188,10 @@ TREE           beat 0 of node n to ``u_node_sram_low`` and beat 1 to ``u_node_sr
                size is set to N at the last beat
 PARTICLES      beat k to particle P + k
 GROUP_BOX      box center, then half-widths
-GROUP_LOAD     one load item a beat, accepted when the row feed takes it
-COMMIT         hands the box to the walk, and in the same cycle queues the start token and the group descriptor
+GROUP_LOAD     one load item a beat, accepted when the row feed takes it; the last load commits the group at
+               once when the walk, the token queue and the descriptor queue can take it
+COMMIT         waits for them, then hands the box to the walk, and in the same cycle queues the start token and
+               the group descriptor
 CLEAR          queues a clear token for a group packet cut by a fabric reset
 ============== =====================================================================================================
 

@@ -249,7 +249,7 @@ survivors that remain cannot change an output under legal inputs.
    * - ``srf_async_fifo.sv:106``, ``write_clear`` stuck at 0 (result FIFO full flag)
      - The full flag is wrong only in the cycle after the first cycle of a clear, and every clear lasts at least
        three cycles, in which the write side does not run.
-   * - ``srf_packet_decoder.sv:209``, ``header_seen`` stuck at 1 for ``group_size``
+   * - ``srf_packet_decoder.sv:212``, ``header_seen`` stuck at 1 for ``group_size``
      - ``group_size`` is read only at the commit of a group, which is reached only through a taken group header that
        loads it again.
    * - ``tile_slots.sv:44``, ``load_write`` stuck at 1 for ``shadow_valid``
@@ -328,18 +328,18 @@ interactions::
     FIGURE step_pct 92.5
 
 The mutant runs, with ``-j 3``, took 3 min 15 s for the tile and 19 min 38 s for the top, the mutants check alone
-taking the seconds below:
+taking the seconds below. The top's row comes from the run after the walk's compare moved a stage earlier and the
+column reset gained its channel registers, and its coverage from ``--only lock,design,bench,coverage`` on that RTL.
 
 ============ ============== ================ ============== ============== ========
 level        all mutants    control mutants  lines          branches       seconds
 ============ ============== ================ ============== ============== ========
 force_tile   29 of 30       20 of 20         99.3%          98.7%          192
-srf_engine   27 of 30       18 of 20         99.6%          98.4%          1,172
+srf_engine   28 of 30       18 of 20         99.6%          98.3%          1,087
 ============ ============== ================ ============== ============== ========
 
 The survivors of both runs are the six listed above as beyond the reach of legal inputs.
 
-Built with ``--x-assign unique --x-initial unique``, every tile and top run passes from random starts
-(``+verilator+rand+reset+2``, seeds 1 to 3). From all ones (``+verilator+rand+reset+1``) the tile runs pass, and
-every top run stops at time 0, before reset, on the assertion at ``rtl/srf_walk_contexts.sv`` line 172, which is not
-held off while the reset is low.
+Built with ``--x-assign unique --x-initial unique``, the tile runs and the top's smoke, reset_fab and partial runs
+pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every run of both benches passes from all
+ones (``+verilator+rand+reset+1``). The walk's step-bound assertion is held off until the first reset.

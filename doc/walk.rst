@@ -20,6 +20,7 @@ port                  dir   width  description
 ===================== ===== ====== ==========================================================================
 ``clk``               in    1      ``core_clk``
 ``rst_n``             in    1      reset, active low, synchronous
+``scan_en``           in    1      scan shift enable, opens the work queue's clock gates
 ``group_valid``       in    1      a group box is offered
 ``group_ready``       out   1      high while no group is being walked
 ``group_box_center``  in    96     center of the group's box, three positions
@@ -67,7 +68,8 @@ Walk contexts
 
 Each context owns a node range [current, end) and is idle when current equals end and it has no node in flight.
 A group is accepted when no group is active. Context 0 then takes [0, ``tree_size``), and the other three stay
-idle, so a tree size of zero gives a group that queues only its end-of-group entry.
+idle, so a tree size of zero gives a group that queues only its end-of-group entry. Node 0 is issued from context 0
+in the cycle that accepts the group, provided the queue has room, because every context is idle then.
 
 A context with work and no node in flight is ready. Each cycle the scheduler issues the lowest-numbered ready
 context, provided that the work queue can hold one more entry for this node and for every node already in flight.
@@ -108,10 +110,10 @@ cycle   stage        work
 1       data         ``node_data`` is valid and loads the node register
 2       separation   d = c - b for each axis, modulo 2\ :sup:`32`
 3       excess       \|d\| - h for each axis, of which bits 32 to 16 are kept
-4       square       e is formed with the clamp at zero, then folded squares and six carry-save levels
-5       sum          three carry-save levels and one adder give Q, the node's level selects both thresholds,
-                     and the context's next addresses are prepared
-6       decide       Q against both thresholds, decision, range update, hand-off, queue write
+4       square       e is formed with the clamp at zero, then folded squares and six carry-save levels, and
+                     one more level adds each of the node's two inverted thresholds
+5       compare      Q against both thresholds in carry-save form, and the context's next addresses are prepared
+6       decide       decision from the registered comparisons, range update, hand-off, queue write
 7       issue        the context is ready again and can be issued
 8       read         the next node address is at the SRAM pair
 ======= ============ ===========================================================================================
@@ -120,7 +122,8 @@ The bound holds by construction. The pipeline from the address register to the d
 never stalls, because a node is issued only when the queue has a slot reserved for it. A context has at most one
 node in flight and becomes ready in the cycle after its decision. Waiting for the port or for queue room comes
 before the issue and is not part of the step. An assertion in ``srf_walk_contexts`` checks every step against
-the limit in simulation.
+the limit in simulation. It is held off until the first reset, so that a simulation from an arbitrary start
+state, all ones included, is not stopped before the reset has acted.
 
 Box test
 --------
@@ -135,15 +138,22 @@ separation   one 32-bit subtractor for each axis
 excess       \|d\| - h is formed as (d xor s) + ~h + 1 + s, with s the sign of d, by one carry-save row and one
              33-bit adder, whose bit 32 is the sign of the excess
 square       e is zero when the excess is negative and its bits 31 to 16 otherwise. Each e\ :sup:`2` is written
-             as 15 rows of folded partial products, and the 45 rows of the three axes are reduced to 5.
-sum          the 5 rows are reduced to 2 and added to the 32-bit Q, while two 16-to-1 multiplexers select the
-             thresholds of the node's level
-decide       Q > skip threshold and Q > emit threshold, unsigned
+             as 15 rows of folded partial products, and the 45 rows of the three axes are reduced to 5. Two
+             16-to-1 multiplexers select the thresholds of the node's level, and for each threshold T the 5 rows
+             and ~T are reduced to 4 rows of 33 bits.
+compare      each set of 4 rows is reduced to 2, and Q > T is the carry into bit 32 of their sum, or bit 32 of
+             either row
+decide       the two registered comparisons, Q > skip threshold and Q > emit threshold
 ============ =====================================================================================================
 
 The excess is never above 2\ :sup:`31`, so e is at most 2\ :sup:`15`. Bit 15 of e is set only when its other
 bits are clear, so it has no cross products and adds 2\ :sup:`30` alone. The largest Q is 3 x 2\ :sup:`30`, which
 fits 32 bits.
+
+Q is never formed as a number. Q > T holds exactly when Q + (2\ :sup:`32` - 1 - T) reaches 2\ :sup:`32`. The rows
+are never negative and add up to Q at every reduction level, so no 32-bit level drops a carry, and the 33-bit
+sum of the rows and ~T stays below 2\ :sup:`33`. Its bit 32 is therefore the comparison, and the decision stage
+starts from two flip-flops.
 
 Work queue
 ----------
@@ -151,6 +161,11 @@ Work queue
 The queue holds eight entries of 122 bits, in order. Its depth lets all four contexts have a node in flight while
 up to four entries wait for the expander. When the expander falls behind, the queue fills and the scheduler stops
 issuing, so the walk stalls without losing a decision.
+
+Each entry is written through its own clock gate. The head entry is shown from a head register, which is loaded at
+every edge with the entry that is then at the read pointer, from the write data when that entry is written in the
+same cycle. An entry is therefore at the head in the cycle after its write, as from the storage, and the expander
+sees a register rather than the storage multiplexer.
 
 ============== ============ ================================================================================
 bits           kind         contents
@@ -168,8 +183,8 @@ Leaf expander
 
 The expander takes the queue head in order. For a leaf it reads particles first to first + count - 1, one a
 cycle, from particle SRAM p[9:8] at address p[7:0]. The first read goes out in the cycle in which the leaf entry
-is taken, and the read port is driven from the expander's state, the queue head and ``source_ready``, with no
-register. The particle data is written into a two-entry output buffer in the cycle after its read and in no
+is taken, and the read port is driven from the expander's state, the queue's head register and ``source_ready``,
+with no register of its own. The particle data is written into a two-entry output buffer in the cycle after its read and in no
 other cycle. An emit entry passes into the buffer as one source and an end-of-group entry as the end mark, but
 only when no particle read is in flight, so the sources leave in queue order.
 

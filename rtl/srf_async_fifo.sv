@@ -46,7 +46,6 @@ module srf_async_fifo #(
   logic                  read_acknowledge;
   logic                  read_clear;
   logic                  read_running;
-  logic                  read_empty;
   logic                  read_advance;
   logic [POINTER_BITS:0] read_binary;
   logic [POINTER_BITS:0] read_binary_next;
@@ -164,7 +163,6 @@ module srf_async_fifo #(
     .data_out (write_gray_seen)
   );
 
-  assign read_empty = read_gray == write_gray_seen;
   assign read_binary_next = read_binary + 1'b1;
 
   always_ff @(posedge read_clk) begin
@@ -180,6 +178,9 @@ module srf_async_fifo #(
   if (OUTPUT_REGISTER) begin : g_output_register
     logic output_clk;
     logic output_taken;
+    logic read_empty;
+
+    assign read_empty = read_gray == write_gray_seen;
 
     assign read_advance = read_running && read_enable && !read_empty && (!read_valid || read_ready);
     assign output_taken = read_valid && read_ready;
@@ -210,10 +211,69 @@ module srf_async_fifo #(
         read_data <= '0;
       end
     end
-  end else begin : g_show_ahead
-    assign read_valid = read_running && read_enable && !read_empty;
-    assign read_data = storage[read_binary[POINTER_BITS-1:0]];
+  end else begin : g_head_slots
+    logic [1:0]            slot_clk;
+    logic [WIDTH-1:0]      slot_data [2];
+    logic [1:0]            slot_valid;
+    logic                  head_slot;
+    logic                  fill_slot;
+    logic                  fill;
+    logic [POINTER_BITS:0] fetch_binary;
+    logic [POINTER_BITS:0] fetch_binary_next;
+    logic [POINTER_BITS:0] fetch_gray;
+
+    // Two slots hold copies of the next entries, and the reader sees the head slot through a multiplexer whose
+    // select is a register, so a take touches only the slot clock gates and not the data. The read pointer still
+    // moves only when an entry is taken, so the FIFO keeps its eight entries. An entry is copied only once the
+    // synchronized write pointer shows it, so no slot samples an entry that the writing side may still change.
+    assign read_valid = read_running && read_enable && slot_valid[head_slot];
     assign read_advance = read_valid && read_ready;
+    assign read_data = slot_data[head_slot];
+
+    // slot fill, one entry a cycle, into a slot that is empty or taken in the same cycle
+    assign fill = read_running
+               && fetch_gray != write_gray_seen
+               && (!slot_valid[fill_slot] || (read_advance && head_slot == fill_slot));
+    assign fetch_binary_next = fetch_binary + 1'b1;
+
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      srf_clock_gate u_gate (
+        .clk       (read_clk),
+        .enable    (fill && fill_slot == 1'(i)),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk[i])
+      );
+
+      logic [WIDTH-1:0] value;
+
+      always_ff @(posedge slot_clk[i]) begin
+        value <= storage[fetch_binary[POINTER_BITS-1:0]];
+      end
+
+      assign slot_data[i] = value;
+    end
+
+    // the copies are dropped whenever the side stops, and fetching restarts at the read pointer
+    always_ff @(posedge read_clk) begin
+      if (!read_rst_n || !read_running) begin
+        slot_valid <= '0;
+        head_slot <= 1'b0;
+        fill_slot <= 1'b0;
+        fetch_binary <= read_clear ? '0 : read_binary;
+        fetch_gray <= read_clear ? '0 : read_gray;
+      end else begin
+        if (read_advance) begin
+          slot_valid[head_slot] <= 1'b0;
+          head_slot <= !head_slot;
+        end
+        if (fill) begin
+          slot_valid[fill_slot] <= 1'b1;
+          fill_slot <= !fill_slot;
+          fetch_binary <= fetch_binary_next;
+          fetch_gray <= fetch_binary_next ^ (fetch_binary_next >> 1);
+        end
+      end
+    end
   end
 
 endmodule

@@ -21,7 +21,9 @@ module srf_engine #(
 
   // resets
   logic         compute_reset_n;
+  logic         column_reset_n;
   logic         engine_reset_n;
+  logic         channel_reset_n;
   logic         fabric_reset_n;
   logic         fabric_open;
   logic         compute_clear_seen;
@@ -123,7 +125,8 @@ module srf_engine #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .test_mode       (test_mode),
-    .compute_reset_n (compute_reset_n)
+    .compute_reset_n (compute_reset_n),
+    .column_reset_n  (column_reset_n)
   );
 
   srf_reset_fabric u_reset_fabric (
@@ -141,6 +144,13 @@ module srf_engine #(
     .clk         (core_clk),
     .reset_in_n  (compute_reset_n),
     .reset_out_n (engine_reset_n)
+  );
+
+  // column reset distribution, placed at the middle of the middle channel
+  srf_reset_stage u_reset_channel (
+    .clk         (core_clk),
+    .reset_in_n  (column_reset_n),
+    .reset_out_n (channel_reset_n)
   );
 
   assign compute_clear_seen = fabric_clear_seen && result_clear_seen;
@@ -288,6 +298,7 @@ module srf_engine #(
   srf_walk u_walk (
     .clk              (core_clk),
     .rst_n            (engine_reset_n),
+    .scan_en          (scan_en),
     .group_valid      (group_valid),
     .group_ready      (group_ready),
     .group_box_center (group_box_center),
@@ -378,10 +389,18 @@ module srf_engine #(
 
   for (genvar c = 0; c < TILES_PER_ROW; c++) begin : g_column
 
-    // column reset register, placed in the middle channel
+    logic tap_reset_n;
+
+    // column reset registers, placed in the middle channel between the column's tiles
+    srf_reset_stage u_reset_tap (
+      .clk         (core_clk),
+      .reset_in_n  (channel_reset_n),
+      .reset_out_n (tap_reset_n)
+    );
+
     srf_reset_column u_reset_stage (
       .clk         (core_clk),
-      .reset_in_n  (engine_reset_n),
+      .reset_in_n  (tap_reset_n),
       .reset_out_n (tile_reset_n[c])
     );
 

@@ -83,6 +83,7 @@ module srf_packet_decoder #(
   logic        group_size_legal;
   logic [7:0]  write_address;
   logic        tile_write;
+  logic        last_load;
   logic        commit;
   logic        center_clk;
   logic        half_clk;
@@ -132,8 +133,9 @@ module srf_packet_decoder #(
   assign load_index = beat_data[105:96];
   assign load_position = beat_data[95:0];
 
-  // commit of a complete group
-  assign group_valid = state == COMMIT && token_space && descriptor_space;
+  // commit of a complete group, at its last load when the walk, the token queue and the descriptor queue are free
+  assign last_load = state == GROUP_LOAD && beat_taken && last_beat;
+  assign group_valid = (state == COMMIT || last_load) && token_space && descriptor_space;
   assign commit = group_valid && group_ready;
   assign descriptor_push = commit;
   assign descriptor_size = group_size;
@@ -149,7 +151,7 @@ module srf_packet_decoder #(
       CONFIGURATION: begin
         token_push = beat_valid && tile_write && token_space;
       end
-      COMMIT: begin
+      GROUP_LOAD, COMMIT: begin
         token_push = commit;
         token_kind = TOKEN_START;
         token_address = 7'd0;
@@ -168,7 +170,8 @@ module srf_packet_decoder #(
 
   // A fabric reset is acknowledged once every beat taken before it has been decoded:
   // the crossing FIFO must have been empty for three cycles, to cover a write pointer
-  // that arrives a cycle after the request. A group that is committing finishes first.
+  // that arrives a cycle after the request and the cycle that its head slots add.
+  // A group that is committing finishes first.
   always_ff @(posedge clk) begin
     if (!rst_n || !clear_pending || beat_valid) begin
       drain_cycles <= 2'd0;
@@ -309,7 +312,7 @@ module srf_packet_decoder #(
               end
             end
             if (last_beat) begin
-              state <= COMMIT;
+              state <= commit ? HEADER : COMMIT;
             end
           end
         end

@@ -2,7 +2,8 @@ module srf_reset_core (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic test_mode,
-  output logic compute_reset_n
+  output logic compute_reset_n,
+  output logic column_reset_n
 );
 
   localparam int DELAY_CYCLES = 7;
@@ -24,6 +25,9 @@ module srf_reset_core (
   end
 
   // scan bypass
+  // The column path holds one register more than the top's own (the channel and tap registers against
+  // u_engine_reset), so it leaves the delay one stage earlier and the tiles leave reset at the same edge as the top.
   assign compute_reset_n = test_mode ? core_rst_n : delay[DELAY_CYCLES-1];
+  assign column_reset_n = test_mode ? core_rst_n : delay[DELAY_CYCLES-2];
 
 endmodule

@@ -1,6 +1,7 @@
 module srf_walk (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         group_valid,
   output logic         group_ready,
   input  logic [95:0]  group_box_center,
@@ -250,6 +251,7 @@ module srf_walk (
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .write_valid (queue_write),
     .write_data  (queue_write_data),
     .read_valid  (entry_valid),

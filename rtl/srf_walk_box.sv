@@ -19,14 +19,8 @@ module srf_walk_box (
   logic [9:0][31:0]  reduce_4;
   logic [6:0][31:0]  reduce_5;
   logic [4:0][31:0]  reduce_6;
-  logic [4:0][31:0]  partial;
-  logic [3:0]        partial_level;
-  logic [3:0][31:0]  reduce_7;
-  logic [2:0][31:0]  reduce_8;
-  logic [1:0][31:0]  reduce_9;
-  logic [31:0]       distance;
-  logic [31:0]       skip_limit;
-  logic [31:0]       emit_limit;
+  logic [1:0][31:0]  limits;
+  logic [1:0]        beyond;
 
   for (genvar i = 0; i < 3; i++) begin : g_axis
     logic [31:0] separation;
@@ -93,24 +87,45 @@ module srf_walk_box (
   srf_walk_carry_save #(.ROWS(10)) u_reduce_5 (.rows_in(reduce_4), .rows_out(reduce_5));
   srf_walk_carry_save #(.ROWS(7)) u_reduce_6 (.rows_in(reduce_5), .rows_out(reduce_6));
 
-  always_ff @(posedge clk) begin
-    partial <= reduce_6;
-    partial_level <= scaled_level;
+  // comparison in carry-save form
+  // Q > T exactly when Q + ~T reaches 2^32. The rows are never negative and always add up to Q, which is below
+  // 2^32, so no reduction level drops a carry, Q + ~T stays below 2^33 and its bit 32 is the decision. Comparing
+  // the rows directly keeps the adder for Q out of the decision path, and ~T joins the rows before the register.
+  assign limits = {emit_threshold[32*scaled_level +: 32], skip_threshold[32*scaled_level +: 32]};
+
+  for (genvar t = 0; t < 2; t++) begin : g_compare
+    logic [5:0][32:0] rows;
+    logic [3:0][32:0] reduce_a;
+    logic [3:0][32:0] partial;
+    logic [2:0][32:0] reduce_b;
+    logic [1:0][32:0] reduce_c;
+    // only the carry into bit 32 is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [32:0]      low_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar r = 0; r < 5; r++) begin : g_row
+      assign rows[r] = {1'b0, reduce_6[r]};
+    end
+
+    assign rows[5] = {1'b0, ~limits[t]};
+
+    srf_walk_carry_save #(.ROWS(6), .WIDTH(33)) u_reduce_a (.rows_in(rows), .rows_out(reduce_a));
+
+    always_ff @(posedge clk) begin
+      partial <= reduce_a;
+    end
+
+    srf_walk_carry_save #(.ROWS(4), .WIDTH(33)) u_reduce_b (.rows_in(partial), .rows_out(reduce_b));
+    srf_walk_carry_save #(.ROWS(3), .WIDTH(33)) u_reduce_c (.rows_in(reduce_b), .rows_out(reduce_c));
+
+    assign low_sum = {1'b0, reduce_c[0][31:0]} + {1'b0, reduce_c[1][31:0]};
+    assign beyond[t] = reduce_c[0][32] | reduce_c[1][32] | low_sum[32];
   end
 
-  // distance measure and level thresholds
-  srf_walk_carry_save #(.ROWS(5)) u_reduce_7 (.rows_in(partial), .rows_out(reduce_7));
-  srf_walk_carry_save #(.ROWS(4)) u_reduce_8 (.rows_in(reduce_7), .rows_out(reduce_8));
-  srf_walk_carry_save #(.ROWS(3)) u_reduce_9 (.rows_in(reduce_8), .rows_out(reduce_9));
-
   always_ff @(posedge clk) begin
-    distance <= reduce_9[0] + reduce_9[1];
-    skip_limit <= skip_threshold[32*partial_level +: 32];
-    emit_limit <= emit_threshold[32*partial_level +: 32];
+    beyond_skip <= beyond[0];
+    beyond_emit <= beyond[1];
   end
-
-  // comparison
-  assign beyond_skip = distance > skip_limit;
-  assign beyond_emit = distance > emit_limit;
 
 endmodule

@@ -57,8 +57,10 @@ module srf_walk_contexts #(
   end
 
   // issue, lowest ready context first
+  // Node 0 of a group goes out from context 0 in the cycle that accepts the group. Every context is idle then,
+  // because a group is accepted only after the group before has ended.
   always_comb begin
-    issue_valid = 1'b0;
+    issue_valid = start && tree_size != 9'd0 && issue_enable;
     issue_context = 2'd0;
     for (int k = 3; k >= 0; k--) begin
       if (ready[k]) begin
@@ -68,7 +70,7 @@ module srf_walk_contexts #(
     end
   end
 
-  assign issue_address = current[issue_context][7:0];
+  assign issue_address = start ? 8'd0 : current[issue_context][7:0];
 
   // decision and range hand-off
   always_comb begin
@@ -150,9 +152,19 @@ module srf_walk_contexts #(
   // step bound
   // step_cycles is 1 while the node address is at the SRAM and counts up to the decision. The next address
   // reaches the SRAM two cycles after the decision, so the step is step_cycles + 1 there. The counters serve
-  // only the assertion and are left out of synthesis.
+  // only the assertion and are left out of synthesis. The assertion waits for the first reset, so that a
+  // simulation from an arbitrary start state does not stop before the reset has acted.
 `ifndef SYNTHESIS
   logic [3:0] step_cycles [4];
+  logic       reset_applied;
+
+  initial reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -168,7 +180,7 @@ module srf_walk_contexts #(
 
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (rst_n && pending[k]) begin
+      if (reset_applied && rst_n && pending[k]) begin
         assert (step_cycles[k] < 4'(STEP_LIMIT));
       end
     end
