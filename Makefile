@@ -25,7 +25,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory ci-early ci-floorplan-bad
 
-ci-function: lint
+ci-function: lint checks-ci
 	$(SIGNOFF) run signoff/force_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/force_tile.ci
 	$(SIGNOFF) run signoff/srf_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/srf_engine.ci
 
@@ -42,3 +42,13 @@ ci-floorplan-bad: force_tile-placed
 	  cat build/force_tile/bad/check.log; echo "ci: the floorplan check passed a bad database" >&2; exit 1; fi
 	grep '^FAIL ' build/force_tile/bad/check.log
 	grep -E 'check_floorplan: [1-9][0-9]* of [0-9]+ checks failed' build/force_tile/bad/check.log
+
+# every level to GDS, then the sign-off command on each, then the project's own scripts; each step is a make of its
+# own so that the top reads the tile views that the step before it wrote. A failing verdict does not stop the
+# steps after it, and fails the whole at the end.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory force_tile-signoff || status=1; \
+	$(MAKE) --no-print-directory srf_engine-signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

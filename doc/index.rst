@@ -15,3 +15,4 @@ Nunki-SRF
    floorplan
    verification
    design_review
+   checks

@@ -311,8 +311,10 @@ module srf_packet_decoder #(
                 load_column <= load_column + 1'b1;
               end
             end
-            if (last_beat) begin
-              state <= commit ? HEADER : COMMIT;
+            if (last_beat && commit) begin
+              state <= HEADER;
+            end else if (last_beat) begin
+              state <= COMMIT;
             end
           end
         end
