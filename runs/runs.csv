@@ -10,3 +10,5 @@ srf_engine-place-compact,srf_engine,place,-485.5,-401055.1,,,,,,"walk, expander,
 srf_engine-place-dense,srf_engine,place,-555.0,-506544.4,,,,,,"compact columns at density 0.75"
 srf_engine-place-fabric,srf_engine,place,-304.8,-345324.7,,,,,,"feed column 33 um, fabric column the rest; fabric FIFO to row feed worst"
 srf_engine-place-first,srf_engine,place,-465.1,-360115.4,34.3,0,,7042,46481,"tile 122.688 um, 1063.6 x 215.5 um die, 15.3% top region; walk and column reset paths"
+srf_engine-place-intermediate,srf_engine,place,-128.4,-2450.0,23.3,,,,,"walk compare split one level later; column taps left where the global placer put them"
+srf_engine-place-pipelined,srf_engine,place,62.8,0.0,20.3,,,,46873,"walk compare a stage earlier, channel and tap reset registers placed by script, two-slot fabric FIFO; tile views from its clock-tree database"

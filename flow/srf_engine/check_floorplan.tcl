@@ -129,6 +129,8 @@ foreach sram $srams {
     foreach iterm [$sram getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        # the kit's LEF declares clk a signal pin, and its net reaches every register of the domain
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
         foreach other [[$iterm getNet] getITerms] {
             if {[$other getInst] ne $sram && ![[[$other getInst] getMaster] isBlock]} { lappend users [$other getInst] }
         }

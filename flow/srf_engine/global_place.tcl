@@ -45,22 +45,57 @@ proc tile_centres {net} {
 }
 set channel_middle [expr {($south_top + $north_bottom) / 2}]
 set stages {}
+set stage_x {}
 foreach inst [$block getInsts] {
     if {[regexp {^(g_column.*u_reset_stage)/} [$inst getName] -> stage]} { dict lappend stages $stage $inst }
 }
+# The timing-driven placer buffers a register's output net outside the register's module, so the buffers between
+# a reset register and its tiles move with it, or they would stay where the register first stood.
+proc fanout_buffers {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend found $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[fanout_buffers [$output getNet]] }
+        }
+    }
+    return $found
+}
 dict for {stage cells} $stages {
     set tiles_x {}
+    set buffers {}
     foreach inst $cells {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tiles_x {*}[tile_centres [$iterm getNet]] }
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            lappend tiles_x {*}[tile_centres [$iterm getNet]]
+            lappend buffers {*}[fanout_buffers [$iterm getNet]]
         }
     }
     if {[llength $tiles_x] != 2} { error "$stage resets [llength $tiles_x] tiles, expected 2" }
     set x [expr {[tcl::mathop::+ {*}$tiles_x] / 2}]
-    foreach inst $cells {
+    foreach inst [lsort -unique [concat $cells $buffers]] {
         $inst setLocation $x $channel_middle
     }
+    dict set stage_x $stage $x
     puts "$stage placed at [ord::dbu_to_microns $x] [ord::dbu_to_microns $channel_middle] um"
+}
+
+# the channel's own reset register at the middle of the channel, and each column's tap beside its reset register
+set channel_x [expr {($region_east + [[$block getCoreArea] xMax]) / 2}]
+set tap_offset [ord::microns_to_dbu 3.0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_reset_channel/* $name]} {
+        $inst setLocation $channel_x $channel_middle
+    } elseif {[regexp {^(g_column[^/]*)\.u_reset_tap/} $name -> column]} {
+        if {![dict exists $stage_x $column.u_reset_stage]} { error "$name has no reset register in its column" }
+        $inst setLocation [expr {[dict get $stage_x $column.u_reset_stage] + $tap_offset}] $channel_middle
+    } else {
+        continue
+    }
+    puts "$name placed at [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns $channel_middle] um"
 }
 
 estimate_parasitics -placement
