@@ -57,7 +57,9 @@ force_tile-place: force_tile-global
 	$(call force_tile_openroad,3_place.odb,flow/force_tile/detail_place.tcl,$(force_tile_build)/3_4_threshold.odb)
 
 force_tile-abstract: force_tile-place
-	$(call force_tile_openroad,force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/3_place.odb)
+	$(call force_tile_openroad,views_place/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/3_place.odb) \
+		VIEW_DATABASE=3_place.odb VIEW_LEF=views_place/force_tile.lef
+	$(force_tile_install)
 
 # the views and checks of the placed tile run one after the other, to keep to six threads under make -j
 force_tile-check: force_tile-abstract
@@ -77,5 +79,69 @@ force_tile-placed: force_tile-report
 force_tile-ci: force_tile-global
 	$(call force_tile_openroad,3_2_stitch_ci_func.txt,flow/force_tile/ci.tcl,$(force_tile_build)/3_2_stitch.odb) CHECK_MODE=func
 	$(call force_tile_openroad,3_2_stitch_ci_shift.txt,flow/force_tile/ci.tcl,$(force_tile_build)/3_2_stitch.odb constraints/force_tile.shift.sdc) CHECK_MODE=shift
+
+
+# clock tree, routing and views
+force_tile_backend := flow/force_tile/open_corners.tcl flow/force_tile/settings.tcl flow/force_tile/reports.tcl
+force_tile_views := force_tile.lef force_tile_ss.lib force_tile_ff.lib
+
+# output, script, further inputs; detailed routing runs past the hour that the placement stages get
+define force_tile_routing
+	@$(force_tile_stage) $(force_tile_build)/$(1) $(force_tile_common) $(2) $(3) -- \
+		timeout 10800 $(force_tile_orfs) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(subst /,_,$(basename $(1)))
+endef
+
+# views of one database into one folder: folder, database, SPEF or nothing
+define force_tile_write_views
+	$(call force_tile_openroad,$(1)/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/$(2)) \
+		VIEW_DATABASE=$(2) VIEW_LEF=$(1)/force_tile.lef
+	$(call force_tile_openroad,$(1)/force_tile_ss.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
+		VIEW_DATABASE=$(2) VIEW_CORNER=WC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ss.lib
+	$(call force_tile_openroad,$(1)/force_tile_ff.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
+		VIEW_DATABASE=$(2) VIEW_CORNER=BC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ff.lib
+endef
+
+# The top reads the views under build/force_tile/ itself. Each is copied there from the most advanced stage
+# that has written it, so that the top can start from the placed or the clock tree views and moves to the routed
+# ones once they exist.
+define force_tile_install
+	@for view in $(force_tile_views); do \
+	  for folder in views_final views_cts views_place; do \
+	    if [ -f $(force_tile_build)/$$folder/$$view ]; then \
+	      cmp -s $(force_tile_build)/$$folder/$$view $(force_tile_build)/$$view || \
+	        { cp $(force_tile_build)/$$folder/$$view $(force_tile_build)/$$view && echo "installed $$folder/$$view"; }; \
+	      break; \
+	    fi; \
+	  done; \
+	done
+endef
+
+.PHONY: force_tile-cts force_tile-route force_tile-final force_tile-signoff
+
+force_tile-cts: force_tile-placed
+	$(call force_tile_openroad,4_1_cts.odb,flow/force_tile/cts.tcl,$(force_tile_build)/3_place.odb $(force_tile_backend))
+	$(call force_tile_write_views,views_cts,4_1_cts.odb,)
+	$(force_tile_install)
+
+force_tile-route: force_tile-cts
+	$(call force_tile_openroad,5_1_global_route.odb,flow/force_tile/global_route.tcl,$(force_tile_build)/4_1_cts.odb $(force_tile_backend))
+	$(call force_tile_routing,5_2_route.odb,flow/force_tile/detail_route.tcl,$(force_tile_build)/5_1_global_route.odb flow/force_tile/settings.tcl)
+	$(call force_tile_openroad,5_2_route.spef,flow/force_tile/extract.tcl,$(force_tile_build)/5_2_route.odb) \
+		EXTRACT_STAGE=5_2_route RUN_LOG_NAME_STEM=5_2_route_spef
+	$(call force_tile_openroad,5_3_hold_swap.odb,flow/force_tile/hold_swap.tcl,$(force_tile_build)/5_2_route.odb $(force_tile_build)/5_2_route.spef $(force_tile_backend))
+	$(call force_tile_openroad,6_final.odb,flow/force_tile/fill.tcl,$(force_tile_build)/5_3_hold_swap.odb) \
+		RUN_LOG_NAME_STEM=6_final_fill
+
+force_tile-final: force_tile-route
+	$(call force_tile_openroad,6_final.gds,flow/force_tile/gds.tcl,$(force_tile_build)/6_final.odb flow/force_tile/gds_vias.py) \
+		RUN_LOG_NAME_STEM=6_final_gds
+	$(call force_tile_openroad,6_final.spef,flow/force_tile/extract.tcl,$(force_tile_build)/6_final.odb) \
+		EXTRACT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_spef
+	$(call force_tile_write_views,views_final,6_final.odb,$(force_tile_build)/6_final.spef)
+	$(force_tile_install)
+	$(call force_tile_openroad,6_final_report.txt,flow/force_tile/report_final.tcl,$(force_tile_build)/6_final.odb $(force_tile_build)/6_final.spef flow/common/threshold_share.tcl $(force_tile_backend))
+
+force_tile-signoff: force_tile-final
+	signoff run signoff/force_tile.toml -j 6
 
 .DEFAULT_GOAL := $(force_tile_default_goal)

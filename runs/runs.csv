@@ -12,3 +12,7 @@ srf_engine-place-fabric,srf_engine,place,-304.8,-345324.7,,,,,,"feed column 33 u
 srf_engine-place-first,srf_engine,place,-465.1,-360115.4,34.3,0,,7042,46481,"tile 122.688 um, 1063.6 x 215.5 um die, 15.3% top region; walk and column reset paths"
 srf_engine-place-intermediate,srf_engine,place,-128.4,-2450.0,23.3,,,,,"walk compare split one level later; column taps left where the global placer put them"
 srf_engine-place-pipelined,srf_engine,place,62.8,0.0,20.3,,,,46873,"walk compare a stage earlier, channel and tap reset registers placed by script, two-slot fabric FIFO; tile views from its clock-tree database"
+force_tile-cts-first,force_tile,cts,-7.3,-7.3,7.7,,,7128,,"first tree; port registers 16.5 ps after the mean at SS; spread 60.0 ps at SS"
+force_tile-cts-centred,force_tile,cts,4.6,0.0,7.7,,,7134,,"one delay buffer off the port registers' clock paths; spread 41.4 ps at SS"
+force_tile-route-first,force_tile,route,4.5,0.0,-0.4,0,0,7119.9,50928,"sign-off: hold -0.377 ps at FF on one scan hop; 0 router and DRC markers"
+force_tile-route-hold-swap,force_tile,route,4.5,0.0,4.0,0,0,7119.9,50928,"5 launching flops to RVT by the hold-swap stage; sign-off fails only on gatesim (bench scan_out check), rtl and record"

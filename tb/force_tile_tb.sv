@@ -493,10 +493,10 @@ module force_tile_tb;
     judging = edges > judge_edge;
     phase = snap_rst_n ? (phase + 1) % 4 : 3;
     if (judging) begin
+      // scan_out has no defined value in functional mode once the chains are stitched, so only X is judged
       if ($isunknown({snap_src_out, snap_res_out, snap_res_out_valid, snap_res_in_ready, snap_scan_out}))
         fail($sformatf("unknown output: src_out %h res_out %h res_out_valid %b res_in_ready %b scan_out %b",
                        snap_src_out, snap_res_out, snap_res_out_valid, snap_res_in_ready, snap_scan_out));
-      if (snap_scan_out != '0) fail($sformatf("scan_out %h in functional mode", snap_scan_out));
       check_src();
       check_results();
     end
