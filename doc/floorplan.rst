@@ -55,7 +55,9 @@ The row ends have no neighbour. The east tiles' result inputs are tied low by ce
 scan outputs return to the west edge on M6 and M7.
 
 The middle channel holds the clock trunk, the column reset registers and the repeaters of the long wires. Each
-column's reset register is placed by script at the middle of its column, between the two tiles that it resets.
+column's falling-edge reset register is placed by script at the middle of its column, between the two tiles that
+it resets, with the column's tap register 3 um east of it, and the channel's own reset register at the middle of
+the channel.
 A soft placement blockage over the channel keeps the global placer's other cells in the top region, and lets
 legalization and later buffers use it.
 
@@ -148,10 +150,13 @@ Clock structure
 ``core_clk`` enters on the west edge at mid-height and runs east in the middle channel to the centroid of its
 sinks, which is the root of a balanced tree. The tree has one tap for each tile column and one for the top region.
 Each column tap drives the clock pins of its north and south tile, which both face the channel, and the column's
-reset register. The top region's tap has the same buffered wire length as the column taps, so that the wire delay,
-which is the same at every corner, cancels and only cell delays need matching. The top's registers and SRAMs are
-balanced against the routed tile's insertion delay, and the SRAM clock pins hang on the register tree, not on a
-separate macro tree. The skew limit over the compute domain, tiles included, is 100 ps, and 60 ps is planned.
+reset registers. Those registers hang on a chain of delay buffers from the tap, sized so that they are clocked
+with the tiles' registers, one tile insertion behind the tap, and not a whole insertion ahead of every other sink.
+The top region's tap has the same buffered wire length as the column taps, so that the wire delay, which is the
+same at every corner, cancels and only cell delays need matching. The top's registers and SRAMs are balanced
+against the routed tile's insertion delay, and the SRAM clock pins hang on the register tree, not on a separate
+macro tree. A clock gate whose registers arrive early against the ungated ones gets delay buffers ahead of its
+clock pin. The skew limit over the compute domain, tiles included, is 100 ps, and 60 ps is planned.
 ``fab_clk`` stays in the fabric column and needs no trunk.
 
 Scan chains

@@ -83,7 +83,7 @@ force_tile-ci: force_tile-global
 
 # clock tree, routing and views
 force_tile_backend := flow/force_tile/open_corners.tcl flow/force_tile/settings.tcl flow/force_tile/reports.tcl
-force_tile_views := force_tile.lef force_tile_ss.lib force_tile_ff.lib
+force_tile_views := force_tile.lef force_tile_ss.lib force_tile_ff.lib force_tile_tt.lib
 
 # output, script, further inputs; detailed routing runs past the hour that the placement stages get
 define force_tile_routing
@@ -99,6 +99,8 @@ define force_tile_write_views
 		VIEW_DATABASE=$(2) VIEW_CORNER=WC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ss.lib
 	$(call force_tile_openroad,$(1)/force_tile_ff.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=BC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ff.lib
+	$(call force_tile_openroad,$(1)/force_tile_tt.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
+		VIEW_DATABASE=$(2) VIEW_CORNER=TC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_tt.lib
 endef
 
 # The top reads the views under build/force_tile/ itself. Each is copied there from the most advanced stage

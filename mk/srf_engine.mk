@@ -7,6 +7,8 @@ srf_engine_threads := 4
 SRF_ENGINE_RTL ?= $(sort $(wildcard rtl/srf_*.sv))
 SRF_ENGINE_TILE_LEF ?= build/force_tile/force_tile.lef
 SRF_ENGINE_TILE_LIB ?= $(firstword $(wildcard build/force_tile/force_tile_ss.lib) $(srf_engine_build)/force_tile_placeholder.lib)
+SRF_ENGINE_TILE_LIB_FAST ?= $(firstword $(wildcard build/force_tile/force_tile_ff.lib) $(srf_engine_build)/force_tile_placeholder.lib)
+SRF_ENGINE_TILE_GDS ?= build/force_tile/6_final.gds
 
 # DFFHQx4 has no scan twin, and the platform resets this list, so it is given here.
 srf_engine_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -24,10 +26,12 @@ srf_engine_results := $(CURDIR)/$(srf_engine_build)/orfs/results/asap7/srf_engin
 srf_engine_reports := $(CURDIR)/$(srf_engine_build)/orfs/reports/asap7/srf_engine/base
 
 srf_engine_openroad = SRF_ENGINE_BUILD=$(srf_engine_build) SRF_ENGINE_TILE_LEF=$(SRF_ENGINE_TILE_LEF) \
-	SRF_ENGINE_TILE_LIB=$(SRF_ENGINE_TILE_LIB) FLOW_HOME=$(FLOW_HOME) \
+	SRF_ENGINE_TILE_LIB=$(SRF_ENGINE_TILE_LIB) SRF_ENGINE_TILE_LIB_FAST=$(SRF_ENGINE_TILE_LIB_FAST) \
+	FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_splash -threads $(srf_engine_threads)
 srf_engine_gui = SRF_ENGINE_BUILD=$(srf_engine_build) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -gui
+srf_engine_late := flow/srf_engine/corners.tcl $(SRF_ENGINE_TILE_LIB_FAST)
 srf_engine_common := flow/srf_engine/settings.tcl constraints/srf_engine.func.sdc $(SRF_ENGINE_TILE_LEF) $(SRF_ENGINE_TILE_LIB)
 
 # output, script, further inputs
@@ -36,7 +40,8 @@ define srf_engine_step
 		sh -c '$(srf_engine_openroad) $(2) > $(srf_engine_build)/logs/$(basename $(1)).log 2>&1 || { tail -20 $(srf_engine_build)/logs/$(basename $(1)).log; exit 1; }'
 endef
 
-.PHONY: srf_engine-synth srf_engine-yosys srf_engine-floorplan srf_engine-place srf_engine-placed srf_engine-check
+.PHONY: srf_engine-synth srf_engine-yosys srf_engine-floorplan srf_engine-place srf_engine-placed srf_engine-check \
+	srf_engine-cts srf_engine-route srf_engine-final srf_engine-signoff
 
 # placeholder view of the tile until the tile flow writes its own Liberty
 $(srf_engine_build)/force_tile_placeholder.lib: $(SRF_ENGINE_TILE_LEF) flow/srf_engine/tile_placeholder_lib.tcl
@@ -84,5 +89,25 @@ else
 endif
 
 srf_engine-placed: srf_engine-place srf_engine-check
+
+srf_engine-cts: srf_engine-placed
+	$(call srf_engine_step,4_1_tree.odb,flow/srf_engine/clock_tree.tcl,$(srf_engine_build)/3_place.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
+	$(call srf_engine_step,4_cts.odb,flow/srf_engine/clock_repair.tcl,$(srf_engine_build)/4_1_tree.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
+
+srf_engine-route: srf_engine-cts
+	$(call srf_engine_step,5_1_global_route.odb,flow/srf_engine/global_route.tcl,$(srf_engine_build)/4_cts.odb $(srf_engine_late))
+	$(call srf_engine_step,5_route.odb,flow/srf_engine/detail_route.tcl,$(srf_engine_build)/5_1_global_route.odb $(srf_engine_late))
+
+srf_engine-final: srf_engine-route
+	$(call srf_engine_step,6_final.spef,flow/srf_engine/final.tcl,$(srf_engine_build)/5_route.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
+	@$(srf_engine_stage) $(srf_engine_build)/6_final_layout.png $(srf_engine_build)/6_final.odb flow/srf_engine/image.tcl -- \
+		sh -c 'IMAGE_STAGE=6_final $(srf_engine_gui) flow/srf_engine/image.tcl < /dev/null > $(srf_engine_build)/logs/6_final_layout.log 2>&1'
+	$(call srf_engine_step,power_check.txt,flow/srf_engine/power_check.tcl,$(srf_engine_build)/power_sources.toml signoff/srf_engine.toml)
+	@$(srf_engine_stage) $(srf_engine_build)/6_final.gds $(srf_engine_build)/6_final.def $(SRF_ENGINE_TILE_GDS) $(SRF_ENGINE_TILE_LEF) \
+		flow/srf_engine/gds.sh -- \
+		sh -c 'flow/srf_engine/gds.sh $(srf_engine_build) $(SRF_ENGINE_TILE_LEF) $(SRF_ENGINE_TILE_GDS) > $(srf_engine_build)/logs/6_final_gds.log 2>&1 || { tail -20 $(srf_engine_build)/logs/6_final_gds.log; exit 1; }'
+
+srf_engine-signoff: srf_engine-final
+	$(SIGNOFF) run signoff/srf_engine.toml -j $(srf_engine_threads)
 
 .DEFAULT_GOAL := $(srf_engine_default_goal)

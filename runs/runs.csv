@@ -16,3 +16,7 @@ force_tile-cts-first,force_tile,cts,-7.3,-7.3,7.7,,,7128,,"first tree; port regi
 force_tile-cts-centred,force_tile,cts,4.6,0.0,7.7,,,7134,,"one delay buffer off the port registers' clock paths; spread 41.4 ps at SS"
 force_tile-route-first,force_tile,route,4.5,0.0,-0.4,0,0,7119.9,50928,"sign-off: hold -0.377 ps at FF on one scan hop; 0 router and DRC markers"
 force_tile-route-hold-swap,force_tile,route,4.5,0.0,4.0,0,0,7119.9,50928,"5 launching flops to RVT by the hold-swap stage; sign-off fails only on gatesim (bench scan_out check), rtl and record"
+srf_engine-cts-first,srf_engine,cts,-233.5,-24065.2,9.8,,,8029,56095,"RTL before the walk pipeline; own trunk to the centroid root, column registers on delay chains; skew 81.9 ps SS / 68.2 ps FF incl. tiles; 7,469 hold buffers"
+srf_engine-route-first,srf_engine,route,-392.0,-49975.7,2.0,0,15336,8055,56452,"RTL before the walk pipeline; global route 5.49%, no overflow; reset-net detour; detailed route stopped after iteration 0 (1 h 32 min, 27 GB)"
+srf_engine-route-pipelined,srf_engine,route,-132.9,-201.7,-2.1,0,,,,"pipelined RTL, routed tile views; tree +9.7 ps SS, skew 119.8 ps SS / 92.1 ps FF; 9,640 hold buffers; global route: channel reset to far taps; detailed route stopped for time"
+srf_engine-cts-gates,srf_engine,cts,9.7,0.0,9.8,,,8340,58068,"pipelined RTL, routed tile views; clock-gate branches balanced; skew 105.3 ps SS / 85.3 ps FF; 9,222 hold buffers; SLVT 20.8%"

@@ -1,5 +1,6 @@
 source flow/srf_engine/settings.tcl
-read_db $build/3_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $build/$stage.odb
 
 # cells, macros and blockages, without wires
 gui::set_display_controls "*" visible false
@@ -12,5 +13,5 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 set die [[ord::get_db_block] getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1400 \
-    $build/3_place_layout.png
+    $build/${stage}_layout.png
 exit

@@ -1,0 +1,76 @@
+# latest arrival of the clock's rising edge at a pin, in ps, at one corner
+proc clock_arrival {pin corner} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> scene] || $scene ne $corner} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+# Clock sinks of a clock port by group, traced in the database through buffers, inverters and clock gates: the
+# top's registers, the SRAMs, and the tiles, whose registers are reached through their own insertion delay.
+proc clock_sinks {port} {
+    global tile_master sram_master
+    set groups {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {$master eq $sram_master} {
+                dict lappend groups srams $name
+            } elseif {$master eq $tile_master} {
+                dict lappend groups tiles $name
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                dict lappend groups registers $name
+            } elseif {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $groups
+}
+
+# min, mean and max latency of each group at one corner, for the clock of the port of the same name
+proc clock_latencies {clock corner} {
+    global tile_insertion
+    sta::worst_slack_cmd max
+    set found {}
+    dict for {group names} [clock_sinks $clock] {
+        set times {}
+        foreach name $names {
+            set time [clock_arrival [get_pins $name] $corner]
+            if {$time eq ""} { error "clock_latencies: no clock arrival at $name" }
+            if {$group eq "tiles"} { set time [expr {$time + [dict get $tile_insertion $corner]}] }
+            lappend times $time
+        }
+        if {![llength $times]} continue
+        dict set found $group [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+    return $found
+}
+
+proc report_clock_latencies {clock} {
+    foreach corner {ss ff} {
+        set all {}
+        dict for {group figures} [clock_latencies $clock $corner] {
+            lassign $figures low mean high count
+            puts [format "clock %s %s %-9s %5d sinks, latency %.1f to %.1f ps, mean %.1f ps" $clock $corner $group $count $low $high $mean]
+            lappend all $low $high
+        }
+        if {![llength $all]} { error "report_clock_latencies: $clock reaches no sink at $corner" }
+        puts [format "clock %s %s skew %.1f ps over every sink, tiles included" $clock $corner \
+            [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    }
+}
