@@ -62,7 +62,7 @@ module tile_pipeline (
   logic [3:0]                   offset_leading;
   logic                         offset_zero;
   logic [15:0]                  offset_significand_q;
-  logic [9:0]                   offset_exponent_q;
+  logic [8:0]                   offset_exponent_q;
   logic [23:0]                  slope;
   logic [23:0]                  slope_q;
   logic [23:0]                  value;
@@ -208,7 +208,7 @@ module tile_pipeline (
 
   always_ff @(posedge pipeline_clk) begin
     offset_significand_q <= offset_zero ? 16'd0 : (offset_mantissa_q << offset_leading);
-    offset_exponent_q <= {2'd0, offset_base_q} - {6'd0, offset_leading};
+    offset_exponent_q <= {1'b0, offset_base_q} - {5'd0, offset_leading};
     slope_q <= slope;
   end
 
@@ -235,7 +235,7 @@ module tile_pipeline (
     .a_exponent   ({2'd0, slope_q[22:15]}),
     .a_significand({slope_q[22:15] != 8'd0, slope_q[14:0]}),
     .b_sign       (1'b0),
-    .b_exponent   (offset_exponent_q),
+    .b_exponent   ({offset_exponent_q[8], offset_exponent_q}),
     .b_significand(offset_significand_q),
     .product      (scaled_offset)
   );

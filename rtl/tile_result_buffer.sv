@@ -19,8 +19,9 @@ module tile_result_buffer (
   logic [11:0]       remaining;
   logic [11:0]       pending;
   logic [11:0]       next_pending;
-  logic [11:0]       select;
-  logic [11:0]       next_select;
+  logic [11:1]       select;
+  logic [11:0]       selected;
+  logic [11:1]       next_select;
   logic [47:0]       selected_force;
   logic [9:0]        selected_index;
   logic [1:0]        selected_component;
@@ -38,15 +39,18 @@ module tile_result_buffer (
     assign loaded[3 * slot +: 3] = {3{load_occupied[slot]}};
   end
 
-  // the lowest pending beat is selected a cycle ahead, so the falling-edge launch sees a register
-  assign remaining = (taken ? (pending & ~select) : pending);
+  // The lowest pending beat is selected a cycle ahead, so the falling-edge launch sees a register. Beat 0 is
+  // selected exactly when it is pending, so pending[0] serves as its select bit and has no twin register.
+  assign selected = {select, pending[0]};
+
+  assign remaining = (taken ? (pending & ~selected) : pending);
   assign next_pending = load ? loaded : remaining;
-  assign next_select = next_pending & (~next_pending + 12'd1);
+  assign next_select = next_pending[0] ? 11'd0 : (next_pending[11:1] & (~next_pending[11:1] + 11'd1));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pending <= 12'd0;
-      select <= 12'd0;
+      select <= 11'd0;
     end else begin
       pending <= next_pending;
       select <= next_select;
@@ -58,7 +62,7 @@ module tile_result_buffer (
     selected_index = 10'd0;
     selected_component = 2'd0;
     for (int number = 0; number < 12; number++) begin
-      if (select[number]) begin
+      if (selected[number]) begin
         selected_force = selected_force | force_beat[number];
         selected_index = selected_index | index[number / 3];
         selected_component = selected_component | 2'(number % 3);
@@ -66,7 +70,7 @@ module tile_result_buffer (
     end
   end
 
-  assign beat_valid = select != 12'd0;
+  assign beat_valid = selected != 12'd0;
   assign beat = {group_sequence, selected_component, selected_index, selected_force};
 
 endmodule

@@ -55,8 +55,9 @@ Open items stand in `signoff/pending` with their figures. The tile's whole sign-
 25 checks, left `rtl` open on its pending row, and failed only `record` on the pending row that stood for it
 while that same run wrote `runs/signoff.csv`; the row is gone since.
 
-The RTL is not frozen. The runs call for one more change in the tile: removing the twin register in the result
-buffer and the constant top bit of the slope exponent, so that the `rtl` check pairs every register. The top's
+The RTL is not frozen. The tile's result buffer has since lost its twin register and the slope exponent its
+constant top bit, so that the `rtl` check can pair every register; the benches, coverage and mutants pass on that
+RTL, and the tile's layout has still to be rebuilt from it. The top's
 remaining misses (the channel reset net at global route, the skew) call for changes in the flow, not the RTL.
 
 ## Layout of the repository
