@@ -57,7 +57,8 @@ while that same run wrote `runs/signoff.csv`; the row is gone since.
 
 The RTL is not frozen. The tile's result buffer has since lost its twin register and the slope exponent its
 constant top bit, so that the `rtl` check can pair every register; the benches, coverage and mutants pass on that
-RTL, and the tile's layout has still to be rebuilt from it. The top's
+RTL, and the tile's layout has still to be rebuilt from it. `make signoff` has not yet been run from a clean
+checkout. The top's
 remaining misses (the channel reset net at global route, the skew) call for changes in the flow, not the RTL.
 
 ## Layout of the repository
