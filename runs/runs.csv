@@ -20,3 +20,4 @@ srf_engine-cts-first,srf_engine,cts,-233.5,-24065.2,9.8,,,8029,56095,"RTL before
 srf_engine-route-first,srf_engine,route,-392.0,-49975.7,2.0,0,15336,8055,56452,"RTL before the walk pipeline; global route 5.49%, no overflow; reset-net detour; detailed route stopped after iteration 0 (1 h 32 min, 27 GB)"
 srf_engine-route-pipelined,srf_engine,route,-132.9,-201.7,-2.1,0,,,,"pipelined RTL, routed tile views; tree +9.7 ps SS, skew 119.8 ps SS / 92.1 ps FF; 9,640 hold buffers; global route: channel reset to far taps; detailed route stopped for time"
 srf_engine-cts-gates,srf_engine,cts,9.7,0.0,9.8,,,8340,58068,"pipelined RTL, routed tile views; clock-gate branches balanced; skew 105.3 ps SS / 85.3 ps FF; 9,222 hold buffers; SLVT 20.8%"
+srf_engine-route-setup-repair,srf_engine,route,-386.9,-1169.5,-2.1,0,,,,"setup repair with global-route wires lengthened the channel reset nets; not kept"

@@ -62,6 +62,22 @@ The net runs 334 um to the far tap in the channel, where the global router has o
 and the stage repairs hold but not setup with the routed wires. The stage needs a setup repair on global-route
 parasitics, or the net a layer assignment on M6 and M7.
 
+Setup repair at global route
+----------------------------
+
+A second run from the same placement, with the present tree script (skew 105.3 ps at SS) and a setup repair
+with the routed wires added to the global-route stage (``repair_design``, then ``repair_timing`` held as after the
+tree), made the channel reset worse, not better::
+
+    global route: ss setup -133.0 ps, tns -202.3 ps, hold 12.2 ps
+    global route, after repair: ss setup -386.9 ps, tns -1169.5 ps, hold 11.1 ps
+    global route, after repair: ff setup -188.8 ps, tns -345.1 ps, hold -2.1 ps
+
+``repair_design`` put 9 buffers on 6 nets, the incremental reroute after legalization lengthened the channel
+reset nets, and four column taps then missed (-386.9 ps at column 5, -211.1 ps at column 1). The change was not
+kept. The net wants a buffer chain placed by script along the channel, like the column registers, or the upper
+layers by a layer assignment, ahead of global routing.
+
 Not checked
 -----------
 
