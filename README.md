@@ -45,7 +45,7 @@ clock-gate balancing of the present scripts (119.8 ps in the run that reached gl
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle, checked by the tile bench | `force_tile_tb +test=hop` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
-| size | about 466,000 placed cells | tile 50,928 placed routed; about 658,000 with the top's 46,873 placed cells (12 tiles, chosen as nearest) | sign-off of `force_tile`; `srf_engine-place-pipelined` |
+| size | about 466,000 placed cells | tile 50,928 cells routed; about 658,000 with the top's 46,873 cells at placement, 669,000 with its 58,068 after the tree and hold repair (12 tiles, chosen as nearest) | sign-off of `force_tile`; `srf_engine-place-pipelined`, `srf_engine-cts-gates` |
 | function | bit-exact against the model | every run of both benches passes, and the tile's runs pass on its final netlist; mutants 29/30 and 20/20 (tile), 28/30 and 18/20 (top); coverage 99.3% lines, 98.7% branches (tile), 99.6% and 98.3% (top) | `signoff --only bench,coverage,mutants`; in `make ci` |
 | scan | every flop in a chain, chains shift | 4 chains of 7,354 flops in the tile; 12 at the top, 97,899 flops through the tiles, all shifting | `make check-scan_shift CHECKS_STAGE=3_place` |
 | reset | no control output unknown after reset | none, at both levels, in a four-state simulation | `make checks-ci` |
