@@ -38,7 +38,6 @@ The bench checks at every rising edge of ``fab_clk`` from the 20th:
 check                                                           applies
 =============================================================== =====================================================
 ``result_data`` is zero while ``result_valid`` is low           always
-``scan_out`` is zero                                            always
 no output is X or Z                                             always
 an offered result word stays valid and unchanged until taken    unless ``fab_rst_n`` was low in between
 ``fabric_ready`` is low                                         from the fifth edge after ``core_rst_n`` falls to the
@@ -46,6 +45,9 @@ an offered result word stays valid and unchanged until taken    unless ``fab_rst
 ``fabric_ready`` and ``result_valid`` are low                   from the fifth edge after ``fab_rst_n`` falls to the
                                                                 first edge after it rises
 =============================================================== =====================================================
+
+``scan_out`` is judged for X and Z only: the RTL ties it low, and once the chains are stitched it has no defined
+value in functional mode (Interface), so a value check would fail every run on the final netlist.
 
 A watchdog fails the run when neither port transfers for 20,000 ``fab_clk`` cycles while beats remain to be sent or
 groups remain outstanding, counting only cycles in which ``result_ready`` is high and neither reset is asserted. A
@@ -158,8 +160,8 @@ collected per end mark, sorted and compared with the block of ``expected.hex``, 
 fails the run. A beat captured at any edge after the one at which ``res_out_ready`` was first sampled low fails
 the run. As the east neighbour, the bench still launches one beat after the first rising edge at which it samples
 ``res_in_ready`` low (``+east_lead``, default 1). That is one more than the sender's rule allows, and within the
-three beats that the receiver's rule keeps free. ``scan_out`` must be zero and no output may be X or Z. A
-watchdog fails the run after 4,000 cycles without progress while ``res_out_ready`` is high.
+three beats that the receiver's rule keeps free. No output may be X or Z; the value of ``scan_out`` is not judged,
+for the reason given for the top. A watchdog fails the run after 4,000 cycles without progress while ``res_out_ready`` is high.
 
 A case can reset the tile in mid-traffic. Each line of its ``resets.txt`` (``ITEM WAIT HOLD LOAD``) holds item
 ``ITEM`` back until every result of the end marks sent has come back, no beat from the east is outstanding and

@@ -19,6 +19,60 @@ sdc = ["constraints/srf_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/srf_engine.shift.sdc"]
 
+# Scan flops and chains go in after synthesis, so both netlists are compared with scan_en low, and the chain
+# ports, which the RTL ties low, are left out of the comparison.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Bits 127 to 66 of a result word are reserved and driven as zero (Interface, Result words).
+[[allow]]
+what = "constant_output"
+names = ["result_data[66]", "result_data[67]", "result_data[68]", "result_data[69]", "result_data[70]", "result_data[71]", "result_data[72]", "result_data[73]", "result_data[74]", "result_data[75]", "result_data[76]", "result_data[77]", "result_data[78]", "result_data[79]", "result_data[80]", "result_data[81]", "result_data[82]", "result_data[83]", "result_data[84]", "result_data[85]", "result_data[86]", "result_data[87]", "result_data[88]", "result_data[89]", "result_data[90]", "result_data[91]", "result_data[92]", "result_data[93]", "result_data[94]", "result_data[95]", "result_data[96]", "result_data[97]", "result_data[98]", "result_data[99]", "result_data[100]", "result_data[101]", "result_data[102]", "result_data[103]", "result_data[104]", "result_data[105]", "result_data[106]", "result_data[107]", "result_data[108]", "result_data[109]", "result_data[110]", "result_data[111]", "result_data[112]", "result_data[113]", "result_data[114]", "result_data[115]", "result_data[116]", "result_data[117]", "result_data[118]", "result_data[119]", "result_data[120]", "result_data[121]", "result_data[122]", "result_data[123]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]"]
+reason = "reserved bits of the result word, driven as zero by the specification"
+
+# Crossings between core_clk and fab_clk, and the asynchronous resets (Top, Clock domains and crossings; Resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_fifo.read_binary[3]", "u_fabric_fifo.read_gray", "u_fabric_fifo.u_read_handshake.acknowledge", "u_fabric_fifo.u_read_handshake.request", "u_fabric_fifo.u_write_handshake.acknowledge", "u_fabric_fifo.u_write_handshake.request", "u_fabric_fifo.write_gray", "u_result_fifo.read_binary[3]", "u_result_fifo.read_gray", "u_result_fifo.u_read_handshake.acknowledge", "u_result_fifo.u_read_handshake.request", "u_result_fifo.u_write_handshake.acknowledge", "u_result_fifo.u_write_handshake.request", "u_result_fifo.write_gray"]
+reason = "Gray pointers and the clear handshakes of both crossing FIFOs, each into a two-flop srf_sync; read_binary[3] is the read pointer's top bit, which synthesis merged with the equal top bit of the Gray pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_core.u_sync.first_stage", "u_reset_fabric.u_sync_compute.first_stage"]
+reason = "the asynchronous compute reset, synchronized to core_clk and, to close the ports, to fab_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_reset_fabric.u_sync.first_stage"]
+reason = "the asynchronous fabric reset, synchronized to fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_fifo.g_entry[*].value"]
+to = ["u_fabric_fifo.g_head_slots.g_slot[*].value"]
+reason = "fabric FIFO entries, written on fab_clk and copied into the head slots only once the synchronized write pointer shows the entry"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.g_entry[*].value"]
+to = ["u_result_fifo.read_data"]
+reason = "result FIFO entries, written on core_clk and taken into the output register only once the synchronized write pointer shows the entry"
+
+# The scan inputs have a false setup path in functional mode, which makes them asynchronous there. They reach
+# the tiles' chain heads, which take them only with scan_en high; scan_en is held low in that mode, and shift mode
+# times them against their own clock.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_column[*].u_tile_north.scan_in", "g_column[*].u_tile_south.scan_in"]
+modes = ["func"]
+reason = "scan chain heads in the tiles, read only in shift mode"
+
 # shift mode keeps the functional port budgets
 [[timing.port]]
 name = ["fabric_*", "result_*"]

@@ -480,7 +480,8 @@ module srf_engine_tb;
                      snap_result_valid, snap_result_data, snap_scan_out));
     if (!snap_result_valid && snap_result_data != '0)
       fail($sformatf("result_data %h while result_valid is low", snap_result_data));
-    if (snap_scan_out != '0) fail($sformatf("scan_out %h in functional mode", snap_scan_out));
+    // scan_out has no defined value in functional mode once the chains are stitched (Interface), so only X is
+    // judged, above
     if (last_result_valid && !last_result_ready && last_fab_rst_n && snap_fab_rst_n
         && (!snap_result_valid || snap_result_data != last_result_data))
       fail($sformatf("result word %h withdrawn or changed before it was taken", last_result_data));
