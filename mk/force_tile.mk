@@ -130,7 +130,7 @@ force_tile-route: force_tile-cts
 	$(call force_tile_routing,5_2_route.odb,flow/force_tile/detail_route.tcl,$(force_tile_build)/5_1_global_route.odb flow/force_tile/settings.tcl)
 	$(call force_tile_openroad,5_2_route.spef,flow/force_tile/extract.tcl,$(force_tile_build)/5_2_route.odb) \
 		EXTRACT_STAGE=5_2_route RUN_LOG_NAME_STEM=5_2_route_spef
-	$(call force_tile_openroad,5_3_hold_swap.odb,flow/force_tile/hold_swap.tcl,$(force_tile_build)/5_2_route.odb $(force_tile_build)/5_2_route.spef $(force_tile_backend))
+	$(call force_tile_openroad,5_3_hold_swap.odb,flow/force_tile/hold_swap.tcl,$(force_tile_build)/5_2_route.odb $(force_tile_build)/5_2_route.spef flow/common/flop_swap.tcl $(force_tile_backend))
 	$(call force_tile_openroad,6_final.odb,flow/force_tile/fill.tcl,$(force_tile_build)/5_3_hold_swap.odb) \
 		RUN_LOG_NAME_STEM=6_final_fill
 

@@ -1,4 +1,5 @@
 source flow/srf_engine/corners.tcl
+source flow/common/flop_swap.tcl
 read_corners 5_route
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -31,41 +32,8 @@ extract_routed "eco, routed"
 # The swaps need no new wires: the launching flop of a hold miss at FF takes the RVT cell of its
 # footprint where setup at SS keeps 3 ps, and that of a setup miss at SS the SLVT cell where hold at FF keeps the
 # margin. The scan flops are barred from the resizer, which cannot make these swaps.
-proc output_slack {inst side} {
-    set worst 1e9
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$side]
-        if {$slack ne "INF" && $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-proc swap_launchers {delay scene limit flavour guard floor} {
-    global block
-    set names {}
-    foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $limit] {
-        set start [get_property $path startpoint]
-        if {![get_property $start is_port]} { dict set names [[sta::sta_to_db_inst [$start instance]] getName] 1 }
-    }
-    set kept 0
-    set back 0
-    foreach name [dict keys $names] {
-        set inst [$block findInst $name]
-        set master [$inst getMaster]
-        if {![regexp {^(SDF.*)_(L|R|SL)$} [$master getName] -> stem old] || $old eq $flavour} continue
-        replace_cell $name ${stem}_$flavour
-        if {[output_slack $inst $guard] < $floor} {
-            replace_cell $name [$master getName]
-            incr back
-        } else {
-            incr kept
-        }
-    }
-    puts "eco: $kept launching flops to ${flavour}VT for $delay misses, $back put back"
-}
-swap_launchers min ff $eco_hold_margin R max 3
-swap_launchers max ss 0 SL min $eco_hold_margin
+swap_launchers eco {^(SDF.*)_(L|R|SL)$} min ff $eco_hold_margin R max 3
+swap_launchers eco {^(SDF.*)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
 report_corners "eco, after the swaps"
 
 # What the swaps leave is reported, and not repaired here: a buffer ECO with an incremental route on the routed
