@@ -18,12 +18,25 @@ estimate_parasitics -global_routing
 foreach line [corner_timing_lines] {
   puts "global_route: before repair, $line"
 }
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_global_route_congestion_repair.rpt
+
+# The legalized repair buffers and their new routes move hold again: in the release build at the 126 um outline,
+# hold at FF read +10.0 ps after the repair and -8.5 ps once the incremental route was done, and the routed tile
+# then missed by 5.0 ps before its ECO swaps. A second round repairs on the new routes.
+estimate_parasitics -global_routing
+foreach line [corner_timing_lines] {
+  puts "global_route: after the first repair, $line"
+}
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_global_route_congestion_repair2.rpt
 check_placement -verbose
 
 # ASAP7 has no antenna rules, so this only confirms that the router's rules read none.
