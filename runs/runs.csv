@@ -30,3 +30,4 @@ srf_engine-route-split-tap,srf_engine,route,31.0,0.0,5.0,0,,,,"global route only
 srf_engine-place-release,srf_engine,place,53.1,0.0,21.7,,,,43510,"release build at aa2cd43, routed tile views; floorplan check 27/27; synthesis cells"
 srf_engine-cts-release,srf_engine,cts,6.6,0.0,9.7,,,,,"skew 64.9 ps SS / 58.4 ps FF, tiles included; 9,303 hold buffers; 168,700 um2"
 srf_engine-route-release,srf_engine,route,0.5,0.0,8.9,0,3,,,"global route 6.37%, -51.7 ps before repair; detailed route 17,033 / 1,983 / 1,272 / 60 / 5 / 3 markers after six passes, not finished in the session"
+force_tile-grt-margins,force_tile,route,-1.3,-1.3,9.8,0,,,,"global route only, working run on 3 threads: slew and cap margins 20%, second repair round (185 hold buffers); hold at FF -8.5 ps after one round"
