@@ -46,3 +46,42 @@ proc swap_launchers {prefix pattern delay scene limit flavour guard floor} {
   puts "$prefix: $kept launching flops to ${flavour}VT for $delay misses in $scene, $back put back for $guard"
   return $kept
 }
+
+# Hold misses that the launcher swaps leave, such as those from input ports, are mended along the data path:
+# each cell on the path of a hold miss in the scene, in path order, takes the RVT cell of its footprint if its
+# pattern allows, and keeps it only if every path through the cell keeps floor at setup; the walk along one path
+# stops once its endpoint reaches limit. Prints one line under the prefix and returns the number of swaps kept.
+proc swap_path_cells {prefix pattern scene limit floor} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $limit] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      lappend cells [[sta::sta_to_db_inst [$pin instance]] getName]
+    }
+    lappend ends [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  set kept 0
+  set back 0
+  foreach end $ends {
+    lassign $end endpoint cells
+    foreach name $cells {
+      if {[get_property [get_pins $endpoint] slack_min] >= $limit} break
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      if {![regexp $pattern [$master getName] -> stem old] || $old eq "R"} continue
+      replace_cell $name ${stem}_R
+      if {[flop_output_slack $inst max] < $floor} {
+        replace_cell $name [$master getName]
+        incr back
+      } else {
+        incr kept
+      }
+    }
+  }
+  puts "$prefix: $kept cells on [llength $ends] hold-missing paths in $scene to RVT, $back put back for setup"
+  return $kept
+}

@@ -27,6 +27,11 @@ swap_launchers hold_swap {^(.*)_(L|R|SL)$} max slow 0 SL min $hold_target_ps
 foreach line [corner_timing_lines] {
   puts "hold_swap: after the SLVT swaps, $line"
 }
+# What hold the launcher swaps leave, on paths from RVT flops or ports, is mended along the data path.
+swap_path_cells hold_swap {^(.*_ASAP7_75t)_(L|R|SL)$} fast $hold_target_ps $setup_target_ps
+foreach line [corner_timing_lines] {
+  puts "hold_swap: after the path swaps, $line"
+}
 
 # What the swaps leave is reported, and not repaired here. A buffer ECO with an incremental route was tried on
 # this database: the router reported 0 violations after two full passes, but the database it wrote held 2,165
