@@ -6,7 +6,8 @@ The detailed router ends some wires with a step shorter than half the wire width
 '( 9120 * ) ( 9117 * 0 )'. The database draws the step's first point with its default extension of half a width,
 so the wire reaches 9111; KLayout's DEF reader ends the path at 9117 and loses the 6 nm between them. Dropping the
 short last point leaves the path ending at the first one with its default extension, which is the database's
-shape. The DEF is rewritten in place, and the number of ends rewritten is printed. Any other shape is kept.
+shape. A path that starts with such a step, '( 82642 197580 0 ) ( 82650 * ) ( 94653 * )', loses its first point
+in the same way. The DEF is rewritten in place, and the number of ends rewritten is printed. Any other shape is kept.
 """
 import re
 import sys
@@ -30,6 +31,32 @@ def next_word(tokens, index):
     while index < len(tokens) and tokens[index].isspace():
         index += 1
     return tokens[index] if index < len(tokens) else None
+
+
+def leading_step(tokens, close, values, layer, limits):
+    """The mirror of a short last step, at a path's start: '( 82642 197580 0 ) ( 82650 * ) ( 94653 * )'. The
+    database draws the second point with half a width of extension, past the first; KLayout starts the path at the
+    first. Returns the second point's closing index and coordinates if the path starts so and goes on to a third
+    point, else None."""
+    if layer not in limits or len(values) != 3 or values[2] != "0" or "*" in values[:2]:
+        return None
+    first_x, first_y = int(values[0]), int(values[1])
+    index = close + 1
+    while index < len(tokens) and tokens[index].isspace():
+        index += 1
+    if index >= len(tokens) or tokens[index] != "(":
+        return None
+    second_close = tokens.index(")", index)
+    second = [t for t in tokens[index + 1:second_close] if not t.isspace()]
+    if len(second) != 2:
+        return None
+    second_x = first_x if second[0] == "*" else int(second[0])
+    second_y = first_y if second[1] == "*" else int(second[1])
+    if not ((second_x == first_x or second_y == first_y)
+            and 0 < abs(second_x - first_x) + abs(second_y - first_y) < limits[layer]
+            and next_word(tokens, second_close + 1) == "("):
+        return None
+    return second_close, second_x, second_y
 
 
 def main():
@@ -64,6 +91,15 @@ def main():
                 continue
             new_x = x if values[0] == "*" else int(values[0])
             new_y = y if values[1] == "*" else int(values[1])
+            lead = leading_step(tokens, close, values, layer, limits) if previous_point is None and x is None else None
+            if lead:
+                # the path starts at the step's second point, written out in full, with its default extension
+                lead_close, x, y = lead
+                out.append(f"( {x} {y} )")
+                previous_point = "default"
+                rewritten += 1
+                index = lead_close + 1
+                continue
             short = (previous_point == "default" and len(values) == 3 and values[2] == "0" and layer in limits
                      and None not in (x, y, new_x, new_y)
                      and 0 < abs(new_x - x) + abs(new_y - y) < limits[layer]

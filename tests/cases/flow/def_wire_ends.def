@@ -1,6 +1,6 @@
 VERSION 5.8 ;
 UNITS DISTANCE MICRONS 1000 ;
-NETS 6 ;
+NETS 10 ;
     - short ( a Y ) ( b A ) + USE SIGNAL
       + ROUTED M2 ( 9765 30897 ) ( 9120 * )
      ( 9117 * 0 ) ;
@@ -15,5 +15,13 @@ NETS 6 ;
       NEW M2 ( 100 200 ) ( 300 * ) ( 305 * 0 ) ;
     - via_down ( a Y ) ( b A ) + USE SIGNAL
       + ROUTED M4 ( 100 200 ) ( 900 * ) VIA34 ( * 500 ) ( * 505 0 ) ;
+    - leading ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M4 ( 82642 197580 0 ) ( 82650 * ) ( 94653 * ) VIA34 ( * 197484 ) ;
+    - leading_via ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M4 ( 82642 197580 0 ) ( 82650 * ) VIA34 ( * 197484 ) ;
+    - leading_two ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M4 ( 82642 197580 0 ) ( 82650 * ) ;
+    - leading_long ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M4 ( 82600 197580 0 ) ( 82650 * ) ( 94653 * ) ;
 END NETS
 END DESIGN
