@@ -16,7 +16,7 @@ report_corners "global route"
 # config registers' clock gates, which the placement estimate had passed. Setup repair here once lengthened the
 # unbuffered channel reset nets; those nets now have repeaters from placement on.
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes -max_iterations $setup_repair_iterations \
     -skip_last_gasp -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]

@@ -49,6 +49,11 @@ set setup_repair_iterations 20
 
 # longest unbuffered signal wire, in um (on M2, 100 um is 4.6 kOhm and 18 fF)
 set max_wire_length 100.0
+# Slew and capacitance margins of the design repair at global route, in percent. The first routed top met the
+# 320 ps slew limit at the global route's estimate, and sign-off then found 46 pins over at SS and 53 at FF, up to
+# 355 ps, in the walk's box compare and the result capture.
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # floorplan figures
 set tile_master force_tile
