@@ -31,3 +31,5 @@ srf_engine-place-release,srf_engine,place,53.1,0.0,21.7,,,,43510,"release build 
 srf_engine-cts-release,srf_engine,cts,6.6,0.0,9.7,,,,,"skew 64.9 ps SS / 58.4 ps FF, tiles included; 9,303 hold buffers; 168,700 um2"
 srf_engine-route-release,srf_engine,route,0.5,0.0,8.9,0,3,,,"global route 6.37%, -51.7 ps before repair; detailed route 17,033 / 1,983 / 1,272 / 60 / 5 / 3 markers after six passes, not finished in the session"
 force_tile-grt-margins,force_tile,route,-1.3,-1.3,9.8,0,,,,"global route only, working run on 3 threads: slew and cap margins 20%, second repair round (185 hold buffers); hold at FF -8.5 ps after one round"
+srf_engine-final-release,srf_engine,final,13.1,0.0,-2.0,0,0,168756,59940,"release build of 369d1ef: detailed route 0 violations after 7 passes (3 h 00 min, 12 threads); ECO swaps 11 RVT + 1 SLVT; sign-off slack hold -1.0 ps FF, slew 53 pins at FF; flat skew 158.0 ps SS"
+force_tile-final-360a681,force_tile,final,3.0,0.0,8.1,0,0,7091,50608,"release build of 360a681: slew and cap margins, second repair round, path swaps; 58.5%; sign-off electrical, slack and lvs pass"

@@ -8,67 +8,91 @@ interaction per cycle with exact 48-bit fixed-point accumulation, so results are
 model in any order. Trees, particles, groups and configuration arrive as packets on a 128-bit fabric port at
 800 MHz, and forces leave on a 128-bit result port.
 
-![srf_engine after placement: the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine_place.png)
+![srf_engine routed: the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
 
 ![force_tile routed: the bus band and edge pins in the upper part, the interaction pipeline below](runs/img/force_tile-final.png)
 
 ## Status
 
-The design is not signed off. The figures below come from the release build unless a run is named beside them:
-a clean clone with an empty `build/`, `make force_tile-signoff` started at commit c0b10a0 and `make signoff` at
-commit aa2cd43, which kept the tile's stages through its detailed route by their content stamps and rebuilt the
-rest. The RTL is that of commit 0bbc634. Working runs that decided something are recorded in `runs/`.
+The design is not signed off. Both levels have been taken to GDS and through `signoff` in a release build (a
+clean clone with an empty `build/`): `make signoff` at commit aa2cd43, continued at 369d1ef, whose layout stages
+are those of aa2cd43 (369d1ef renews only the bump points of the sign-off configuration). The RTL is that of
+commit 0bbc634. The top's sign-off configuration and bench were then mended (d9af434) and the checks they
+touch run again on the same layout. Later commits change the flow for the next build (below); of those, only
+the tile has been built, in a second release build at commit 360a681. Working runs that decided something are
+recorded in `runs/`.
 
-**force_tile** is routed, streamed and through `signoff` at commit aa2cd43 with the verdict SIGNOFF OPEN: 24
-checks passed (among them rtl, equiv, gatesim, routing, drc, lvs, slack, clocks, power and ir) and `electrical`
-stands open on its pending row: 31 pins over the FF slew limit of 320 ps, worst 332.3 ps, all on one placement
-buffer's net (`results/net1725`, a BUFx10 with 87 loads). Its figures are recorded in `runs/signoff.csv`. The
-outline is 126.144 x 100 um and the routed utilization 58.4% (58.7% by the project's check), within 60%.
+**force_tile**, release build of 369d1ef: routed, streamed, 58.4% (58.7% by the project's check), setup +3.9 ps
+at SS and hold +2.3 ps at FF; `signoff` SIGNOFF OPEN, 25 checks passed and `electrical` open: 31 pins over the FF
+slew limit, worst 332.3 ps, on one placement buffer's net. Its figures are in `runs/signoff.csv`.
 
-**srf_engine** is placed (+53.1 ps at SS with ideal clocks), has its clock tree (skew over every compute sink,
-tiles included, 64.9 ps at SS and 58.4 ps at FF; setup +6.6 ps at SS, hold +9.7 ps at FF after repair) and its
-global route (no overflow; setup +0.5 ps at SS and hold +8.9 ps at FF after repair, from -51.7 ps before). Its
-detailed route was running in the release build at the end of the session: 17,033 markers after the first pass
-and 3 after the sixth, 2 h 40 min on 12 threads (`runs/srf_engine-route-release.rst`): the top has no routed database, GDS or sign-off
-run of this commit yet, and flat timing, skew, scan shift, SLVT share and channel widths have not been run on
-routed databases.
+**force_tile**, release build of 360a681 (20% slew margins and a second repair round at global route, path
+swaps in the ECO stage): routed with 0 violations, hold +8.1 ps at FF and setup +3.0 ps at SS after the ECO
+swaps; in its `signoff` run `electrical`, `slack`, `lvs`, `equiv`, `grid`, `parasitics` and `corners` pass
+(see the end of this section for the verdict).
+
+**srf_engine**, release build of 369d1ef: routed in 3 h 00 min on 12 threads with 0 violations after seven
+passes (`runs/srf_engine-route-release.rst`), ECO, fill, extraction and GDS done. Final report: setup +13.1 ps
+at SS, hold -2.0 ps at FF on one path from `fabric_data[7]`, skew 72.5 ps SS and 63.4 ps FF by the tree's
+measure (each tile at its mean insertion), 168,756 um2 of cells. `signoff` on this layout:
+
+| check | result |
+|---|---|
+| size, design, bench, coverage, mutants | pass |
+| structure, equiv, rtl, crossings, gatesim, power | failed in the first run on configuration and bench alone; pass with those of d9af434 |
+| placement, grid, parasitics, corners | pass |
+| antenna | not applicable (the kit has no antenna rules) |
+| lvs | 155 M4 wire ends at one SRAM's pin edge missing from the GDS; the DEF rewrite of d5b49fe mends them in the DEF (155 rewritten) |
+| slack | hold -1.0 ps at FF in both modes, one endpoint (`fabric_data[7]`); every other item passes |
+| electrical | slew over 320 ps: 46 pins at SS, 32 at TT, 53 at FF, worst 355 ps |
+| ir | not judged: its activity run failed with the old bench |
+| drc, routing, macros, clocks, sdc, constrained, exceptions, levels, record | had not reported at the end of the session |
+
+The project's own checks on the routed databases of that build (`make checks checks-bad`, every bad input seen to
+fail): scan shift through every chain PASS (tile 4 chains, 7,354 flops; top 12 chains, 98,298 flops through the
+tiles); SLVT share PASS (tile 2.5%, top 20.2%); tile utilization PASS (58.7%); channels PASS (widest 9.976 um);
+flat timing FAIL (hold -1.0 ps at FF, the path above; every tile-to-tile hop passes); clock skew FAIL (158.0 ps at
+SS and 125.5 ps at FF over every compute register, tiles included: the top's own registers spread 155 ps, each
+tile 74 to 79 ps in place against 34.6 ps alone, and column 3 arrives about 50 ps after column 0).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.9 ps routed (sign-off, every mode and corner); top +53.1 ps placed with ideal clocks, +6.6 ps after the tree, +0.5 ps at global route | release build |
-| hold at SS and FF | 8 ps uncertainty | tile +2.3 ps at FF (sign-off); top +9.7 ps at FF after the tree, +8.9 ps at global route | release build |
+| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.9 ps (369d1ef) and +3.0 ps (360a681); top +13.1 ps routed, +11.4 ps flat | release builds, sign-off and `make checks` |
+| hold at SS and FF | 8 ps uncertainty | tile +2.3 ps (369d1ef) and +8.1 ps (360a681) at FF; top -2.0 ps at FF alone, -1.0 ps in sign-off and flat | release builds |
 | fabric ports | 500 ps in, 560 ps out on fab_clk, from the mean arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | `make ci` (ci-early) |
-| clock skew | at most 100 ps, tiles included | tile 34.6 ps spread at SS (its registers); top 64.9 ps SS and 58.4 ps FF over every sink after the tree, each tile at its mean insertion from its Liberty | release build |
-| SLVT share | at most 32% of cells at each level | tile 2.5% routed | release build (tile final report) |
-| tile utilization | 60% | 54.3% placed, 58.4% routed; `make check-tile_utilization` 58.7%, PASS | release build |
-| channels | at most 10 um, keep-out gap aside | passed by the floorplan check at placement (27 of 27) | release build |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5; top global route on M2-M7 | release build |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% on VDD and VSS at its own pins (sign-off); top not run | sign-off of `force_tile` |
+| clock skew | at most 100 ps, tiles included | 158.0 ps at SS, 125.5 ps at FF (flat, every compute register); tile alone 34.6 ps | `make checks`, release build of 369d1ef |
+| SLVT share | at most 32% of cells at each level | tile 2.5%, top 20.2% | `make checks` |
+| tile utilization | 60% | 58.7% | `make checks` |
+| channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks` |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release build |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins (sign-off); top not judged | sign-off of `force_tile` |
 | tile power | no limit | 15.0 mW at TT (sign-off) | sign-off of `force_tile` |
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
-| tile-to-tile hop | exactly one cycle | one cycle, checked by the tile bench | `force_tile_tb +test=hop` |
+| tile-to-tile hop | exactly one cycle | one cycle in the bench; every hop passes in flat timing | `force_tile_tb +test=hop`, `make checks` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
-| size | about 466,000 placed cells | tile 50,416 cells routed; top 9,303 hold buffers after its tree; 12 tiles, chosen as nearest | release build |
-| function | bit-exact against the model | both benches pass; the tile passes on its final netlist (gatesim); coverage and mutants in CI | `signoff --only bench,coverage,mutants` in `make ci` |
-| scan | every flop in a chain, chains shift | floorplan check: 4 tile chains of 1,838 and 1,839 flops; 12 top chains, 10,050 top flops; shift not yet simulated on this layout | release build |
+| size | about 466,000 placed cells | tile 50,432 cells; top 59,940 cells outside the tiles; 12 tiles, chosen as nearest | `make checks` (SLVT count) |
+| function | bit-exact against the model | both benches pass, and on both final netlists (gatesim) | sign-off |
+| scan | every flop in a chain, chains shift | every chain shifts on the routed netlists | `make checks` |
 | reset | no control output unknown after reset | none, at both levels, in a four-state simulation | `make checks-ci` |
-| flat timing | no negative slack across the hierarchy | not run on this layout | - |
 
 Open items stand in `signoff/pending` with their figures. What changed in this pass, each with the run behind it:
 
-- The tile's outline allowance rose from 10% to 13% (routed utilization 60.8% at 122.688 um, 58.4% at 126.144 um).
-- The tile's ECO stage swaps flop thresholds only: a buffer ECO with an incremental route left 2,165 shorts that
-  the router did not report (`runs/force_tile-route-wide.rst`). The top's ECO stage likewise.
-- Both GDS stages rewrite short zero-extension wire ends that KLayout drew shorter than the database (the tile
-  failed lvs on 11 such wires).
-- The top's placement rebuilds the channel reset net's buffers (-159.5 ps before), repairs setup (-63.8 ps
-  before) and keeps synchronizer first stages off chain ends; its tree splits the top tap into a gate net and a
-  register net (skew 89.5 ps in the working run, from 105.3 ps in the first pass); its global route repairs setup
-  (-121.9 ps before in the working run) (`runs/srf_engine-route-split-tap.rst`).
+- The top's sign-off configuration renews its bump points (the die grew with the tile) and declares scan
+  insertion, the reserved result bits and the clock and reset crossings; the top's bench judges `scan_out` for X
+  only, as the interface leaves it undefined in functional mode after insertion (it had failed every run on the
+  final netlist).
+- The DEF wire-end rewrite also handles paths that start with a short zero-extension step (lvs on the top).
+- The tile's global route repairs with 20% slew and capacitance margins and a second round on the new routes
+  (`runs/force_tile-grt-margins.rst`); the top's global route takes the same margins (not yet built).
+- The ECO stages share one swap procedure and also swap cells along the data path of hold misses that no flop
+  swap reaches (not yet in a top build).
+- The top's GDS stage rewrites a copy of the DEF, so that its input keeps its content stamp.
 
-The RTL is frozen at commit 0bbc634: the tile's `rtl` and `equiv` checks pass on its layout, and none of this
-pass's misses called for an RTL change. The top's sign-off has not yet run on a layout of this RTL. A later RTL change needs a reason from a report, a review or a failing
-test.
+Next: rebuild the top on the tile of 360a681 with these changes, and rebalance the compute clock tree against
+the flat skew figures above (column taps, the top's own registers, and each tile's in-place spread).
+
+The RTL is frozen at commit 0bbc634: none of this pass's misses called for an RTL change. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
