@@ -118,8 +118,10 @@ The 155 lvs shapes lie at the east pin edge of ``u_node_sram_high``: paths that 
 step, ``( 82642 197580 0 ) ( 82650 * ) ( 94653 * )``, which KLayout starts 4 nm later than the database. The DEF
 rewrite of commit d5b49fe rewrites exactly 155 such ends in this DEF.
 
-drc, routing, macros, clocks, sdc, constrained, exceptions, levels and record had not reported when the session
-ended; the run had taken 100 minutes by then, with placement alone at 68 minutes.
+macros, then clocks, sdc, constrained and exceptions passed after 120 to 127 minutes (each failing only on its
+stale pending row). drc, routing, levels and record had not reported when the session ended; placement alone had
+taken 68 minutes. ir, run alone with the configuration and bench of d5b49fe on the same layout, read 0.95%
+(6.7 mV) from the bump points and passed.
 
 Project checks
 --------------

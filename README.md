@@ -28,8 +28,9 @@ slew limit, worst 332.3 ps, on one placement buffer's net. Its figures are in `r
 
 **force_tile**, release build of 360a681 (20% slew margins and a second repair round at global route, path
 swaps in the ECO stage): routed with 0 violations, hold +8.1 ps at FF and setup +3.0 ps at SS after the ECO
-swaps; in its `signoff` run `electrical`, `slack`, `lvs`, `equiv`, `grid`, `parasitics` and `corners` pass
-(see the end of this section for the verdict).
+swaps. Its `signoff` run passed every check, `electrical` (the 332 ps miss) among them, and `record` (figures
+within 2% of `runs/signoff.csv`); the verdict read SIGNOFF FAIL only because the pending list of that commit still
+held the electrical row, which this commit removes. No run has yet shown SIGNOFF PASS.
 
 **srf_engine**, release build of 369d1ef: routed in 3 h 00 min on 12 threads with 0 violations after seven
 passes (`runs/srf_engine-route-release.rst`), ECO, fill, extraction and GDS done. Final report: setup +13.1 ps
@@ -40,13 +41,13 @@ measure (each tile at its mean insertion), 168,756 um2 of cells. `signoff` on th
 |---|---|
 | size, design, bench, coverage, mutants | pass |
 | structure, equiv, rtl, crossings, gatesim, power | failed in the first run on configuration and bench alone; pass with those of d9af434 |
-| placement, grid, parasitics, corners | pass |
+| placement, grid, parasitics, corners, macros, clocks, sdc, constrained, exceptions | pass |
 | antenna | not applicable (the kit has no antenna rules) |
 | lvs | 155 M4 wire ends at one SRAM's pin edge missing from the GDS; the DEF rewrite of d5b49fe mends them in the DEF (155 rewritten) |
 | slack | hold -1.0 ps at FF in both modes, one endpoint (`fabric_data[7]`); every other item passes |
 | electrical | slew over 320 ps: 46 pins at SS, 32 at TT, 53 at FF, worst 355 ps |
-| ir | not judged: its activity run failed with the old bench |
-| drc, routing, macros, clocks, sdc, constrained, exceptions, levels, record | had not reported at the end of the session |
+| ir | failed first with the old bench in its activity run; with that of d5b49fe, 0.95% (6.7 mV), pass |
+| drc, routing, levels, record | had not reported at the end of the session |
 
 The project's own checks on the routed databases of that build (`make checks checks-bad`, every bad input seen to
 fail): scan shift through every chain PASS (tile 4 chains, 7,354 flops; top 12 chains, 98,298 flops through the
@@ -65,7 +66,7 @@ tile 74 to 79 ps in place against 34.6 ps alone, and column 3 arrives about 50 p
 | tile utilization | 60% | 58.7% | `make checks` |
 | channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks` |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release build |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins (sign-off); top not judged | sign-off of `force_tile` |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% from the bump points | sign-off of each level |
 | tile power | no limit | 15.0 mW at TT (sign-off) | sign-off of `force_tile` |
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle in the bench; every hop passes in flat timing | `force_tile_tb +test=hop`, `make checks` |
