@@ -30,7 +30,7 @@ slew limit, worst 332.3 ps, on one placement buffer's net. Its figures are in `r
 swaps in the ECO stage): routed with 0 violations, hold +8.1 ps at FF and setup +3.0 ps at SS after the ECO
 swaps. Its `signoff` run passed every check, `electrical` (the 332 ps miss) among them, and `record` (figures
 within 2% of `runs/signoff.csv`); the verdict read SIGNOFF FAIL only because the pending list of that commit still
-held the electrical row, which this commit removes. No run has yet shown SIGNOFF PASS.
+held the electrical row, which commit 511ccf1 removed. No run has yet shown SIGNOFF PASS.
 
 **srf_engine**, release build of 369d1ef: routed in 3 h 00 min on 12 threads with 0 violations after seven
 passes (`runs/srf_engine-route-release.rst`), ECO, fill, extraction and GDS done. Final report: setup +13.1 ps
@@ -43,7 +43,7 @@ measure (each tile at its mean insertion), 168,756 um2 of cells. `signoff` on th
 | structure, equiv, rtl, crossings, gatesim, power | failed in the first run on configuration and bench alone; pass with those of d9af434 |
 | placement, grid, parasitics, corners, macros, clocks, sdc, constrained, exceptions | pass |
 | antenna | not applicable (the kit has no antenna rules) |
-| lvs | 155 M4 wire ends at one SRAM's pin edge missing from the GDS; the DEF rewrite of d5b49fe mends them in the DEF (155 rewritten) |
+| lvs | 155 M4 wire ends at one SRAM's pin edge missing from the GDS; the DEF rewrite of d5b49fe rewrites those 155 ends, and lvs on a GDS streamed with it had not ended at the end of the session |
 | slack | hold -1.0 ps at FF in both modes, one endpoint (`fabric_data[7]`); every other item passes |
 | electrical | slew over 320 ps: 46 pins at SS, 32 at TT, 53 at FF, worst 355 ps |
 | ir | failed first with the old bench in its activity run; with that of d5b49fe, 0.95% (6.7 mV), pass |
