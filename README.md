@@ -14,7 +14,7 @@ model in any order. Trees, particles, groups and configuration arrive as packets
 
 ## Status
 
-The design is not signed off. Both levels have been taken to GDS and through `signoff` in a release build (a
+The design is not signed off; `force_tile` is, on its layout of commit 360a681. Both levels have been taken to GDS and through `signoff` in a release build (a
 clean clone with an empty `build/`): `make signoff` at commit aa2cd43, continued at 369d1ef, whose layout stages
 are those of aa2cd43 (369d1ef renews only the bump points of the sign-off configuration). The RTL is that of
 commit 0bbc634. The top's sign-off configuration and bench were then mended (d9af434) and the checks they
@@ -30,7 +30,9 @@ slew limit, worst 332.3 ps, on one placement buffer's net. Its figures are in `r
 swaps in the ECO stage): routed with 0 violations, hold +8.1 ps at FF and setup +3.0 ps at SS after the ECO
 swaps. Its `signoff` run passed every check, `electrical` (the 332 ps miss) among them, and `record` (figures
 within 2% of `runs/signoff.csv`); the verdict read SIGNOFF FAIL only because the pending list of that commit still
-held the electrical row, which commit 511ccf1 removed. No run has yet shown SIGNOFF PASS.
+held the electrical row, which commit 511ccf1 removed. `signoff run signoff/force_tile.toml -j 8` at commit f75aa52
+on the same layout then gave **SIGNOFF PASS force_tile: 26 passed** (not applicable: lock, frozen, macros, antenna,
+rebuilt, levels, goals, faults). That layout is the tile's: the top has not yet been built on it.
 
 **srf_engine**, release build of 369d1ef: routed in 3 h 00 min on 12 threads with 0 violations after seven
 passes (`runs/srf_engine-route-release.rst`), ECO, fill, extraction and GDS done. Final report: setup +13.1 ps
