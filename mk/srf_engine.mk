@@ -46,7 +46,7 @@ define srf_engine_step
 endef
 
 .PHONY: srf_engine-synth srf_engine-yosys srf_engine-floorplan srf_engine-place srf_engine-placed srf_engine-check \
-	srf_engine-cts srf_engine-route srf_engine-final srf_engine-signoff
+	srf_engine-cts srf_engine-global-route srf_engine-route srf_engine-final srf_engine-signoff
 
 # placeholder view of the tile until the tile flow writes its own Liberty
 $(srf_engine_build)/force_tile_placeholder.lib: $(SRF_ENGINE_TILE_LEF) flow/srf_engine/tile_placeholder_lib.tcl
@@ -96,11 +96,14 @@ endif
 srf_engine-placed: srf_engine-place srf_engine-check
 
 srf_engine-cts: srf_engine-placed
-	$(call srf_engine_step,4_1_tree.odb,flow/srf_engine/clock_tree.tcl,$(srf_engine_build)/3_place.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
+	$(call srf_engine_step,4_1_tree.odb,flow/srf_engine/clock_tree.tcl,$(srf_engine_build)/3_place.odb flow/srf_engine/clock_latency.tcl flow/srf_engine/clock_edit.tcl $(srf_engine_late))
 	$(call srf_engine_step,4_cts.odb,flow/srf_engine/clock_repair.tcl,$(srf_engine_build)/4_1_tree.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
 
-srf_engine-route: srf_engine-cts
-	$(call srf_engine_step,5_1_global_route.odb,flow/srf_engine/global_route.tcl,$(srf_engine_build)/4_cts.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
+srf_engine-global-route: srf_engine-cts
+	$(call srf_engine_step,5_1_global_route.odb,flow/srf_engine/global_route.tcl,$(srf_engine_build)/4_cts.odb flow/srf_engine/clock_latency.tcl \
+		flow/srf_engine/clock_edit.tcl flow/srf_engine/clock_balance.tcl $(srf_engine_late))
+
+srf_engine-route: srf_engine-global-route
 	$(call srf_engine_step,5_route.odb,flow/srf_engine/detail_route.tcl,$(srf_engine_build)/5_1_global_route.odb $(srf_engine_late),$(srf_engine_route_threads))
 	$(call srf_engine_step,5_2_eco.odb,flow/srf_engine/eco.tcl,$(srf_engine_build)/5_route.odb flow/common/flop_swap.tcl $(srf_engine_late),$(srf_engine_route_threads))
 

@@ -3,10 +3,7 @@ source flow/srf_engine/clock_latency.tcl
 read_corners 3_place 0
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-proc microns {value} { return [ord::dbu_to_microns $value] }
-proc dbu {value} { return [ord::microns_to_dbu $value] }
-proc centre {box} { list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] }
+source flow/srf_engine/clock_edit.tcl
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers, so their
 # clock pins leave the net here and join the register tree once it is built.
@@ -126,21 +123,6 @@ proc stages_along {points hop} {
     return $found
 }
 
-# The trunk and branches are chains of inverters, not buffers. A buffer's fall delay exceeds its rise delay by
-# about 6 ps at SS, which on the first routed top put every falling-edge register about 40 ps behind the rising
-# ones through twelve buffers. In a chain of like inverters the two edges take each hop in turn and come out even.
-proc add_stage {master name point input} {
-    global block
-    set inst [odb::dbInst_create $block $master $name]
-    lassign $point x y
-    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    return $net
-}
 set inverter_master [[ord::get_db] findMaster $clock_inverter]
 
 # trunk from the west edge along the channel's axis to the root
@@ -189,52 +171,6 @@ dict for {tap point} $taps {
 
 # Sinks onto their taps. A column's own registers would sit a whole tile insertion ahead of the tiles'
 # registers, so they hang on a delay chain from the column tap, which is sized below.
-set delay_master [[ord::get_db] findMaster $clock_delay_inverter]
-proc add_pair {master name point input} {
-    return [add_stage $master $name $point [add_stage $master ${name}_lead $point $input]]
-}
-
-# delay pairs of inverters ahead of one pin of each named instance
-set delays 0
-proc delay_ahead {names pin count} {
-    global delay_master delays block
-    foreach name $names {
-        set inst [$block findInst $name]
-        set input [$inst findITerm $pin]
-        set net [$input getNet]
-        set point [centre [$inst getBBox]]
-        for {set index 0} {$index < $count} {incr index} {
-            set net [add_pair $delay_master clock_delay_[incr delays] $point $net]
-        }
-        $input disconnect
-        $input connect $net
-    }
-}
-
-# the delay pair just ahead of one pin of each named instance taken out again
-proc undelay {names pin} {
-    global block
-    foreach name $names {
-        set input [[$block findInst $name] findITerm $pin]
-        set net [$input getNet]
-        set second [[$net getFirstOutput] getInst]
-        set first [[[[$second findITerm A] getNet] getFirstOutput] getInst]
-        if {![string match clock_delay_* [$second getName]] || [$first getName] ne "[$second getName]_lead"} {
-            error "undelay: $name has no delay pair ahead of $pin"
-        }
-        set inner [[$second findITerm A] getNet]
-        set upper [[$first findITerm A] getNet]
-        $input disconnect
-        $input connect $upper
-        if {[llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $second
-            odb::dbNet_destroy $net
-            odb::dbInst_destroy $first
-            odb::dbNet_destroy $inner
-        }
-    }
-}
-
 dict for {tap iterms} $sinks {
     set name [expr {$tap eq "top" ? "top" : "column_$tap"}]
     set net [dict get $tap_nets $name]
@@ -399,6 +335,7 @@ proc gate_groups {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master]} {
                 lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[string match SDFL* $master]} { dict set ::falling_pins [lindex $registers end] 1 }
             } elseif {[regexp {^(BUF|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -411,11 +348,7 @@ proc gate_groups {net} {
     dict set groups "" $registers
     return $groups
 }
-proc mean_arrival {names} {
-    set sum 0.0
-    foreach name $names { set sum [expr {$sum + [clock_arrival [get_pins $name] ss]}] }
-    return [expr {$sum / max(1, [llength $names])}]
-}
+
 # lead of each gate's registers over the ungated ones at SS, for the gates off by more than the tolerance
 proc gate_leads {groups} {
     global balance_tolerance
@@ -496,34 +429,6 @@ dict for {gate lead} [gate_leads $groups] {
 # early against the mean of the top's registers by more than the tolerance gets delay pairs ahead of its driver.
 # A net that drives registers and further tree cells as well is left alone, since a delay there would also reach
 # the leaves below it.
-proc tree_leaves {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        set sinks {}
-        set branches 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(SDF|DFF)} $master] || $master eq $::sram_master} {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-            } elseif {[regexp {^(BUF|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm Y] getNet]
-                incr branches
-            } elseif {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-                incr branches
-            }
-        }
-        set driver [[$net getFirstOutput] getInst]
-        if {[llength $sinks] && !$branches && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            dict set found [$driver getName] $sinks
-        }
-    }
-    return $found
-}
 proc leaf_leads {leaves {target ""}} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -565,11 +470,7 @@ puts [format "clock_tree: leaves from %.1f ps early to %.1f ps late against the 
 # pairs ahead of the earlier side's last inverters. One pair on each tap gives the step, the rest follow at once.
 proc tap_difference {} {
     estimate_parasitics -placement
-    set latencies [clock_latencies core_clk ss]
-    set top [lindex [dict get $latencies registers] 1]
-    set tiles [lindex [dict get $latencies tiles] 1]
-    puts [format "clock_tree: registers at %.1f ps, tiles at %.1f ps at ss" $top $tiles]
-    return [expr {$top - $tiles}]
+    return [tap_lead clock_tree]
 }
 set difference [tap_difference]
 set added 0
@@ -624,6 +525,11 @@ if {[dict size $early]} {
 dict for {column lag} [chain_lags] {
     puts [format "clock_tree: column %s registers %.1f ps from the tiles' mean at ss" $column [expr {-$lag}]]
 }
+
+# Drivers of clock nets whose sinks see slow edges step up in strength. Sign-off found 47 register clock pins
+# behind the decoder's half gate at 104.4 ps at the typical corner, against 60 ps.
+set slow_nets [repair_clock_slew {core_clk fab_clk} $clock_slew_limit 4 {estimate_parasitics -placement}]
+dict for {net slew} $slow_nets { puts [format "clock_tree: %s still at %.1f ps at ss" $net $slew] }
 
 # legalize the new cells, then the latency of each group at both corners
 global_connect

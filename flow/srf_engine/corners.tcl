@@ -55,6 +55,10 @@ set clock_inverter INVx11_ASAP7_75t_L
 set clock_delay_inverter INVx3_ASAP7_75t_L
 set clock_hop 50.0
 set balance_tolerance 10.0
+# Slowest edge allowed at the slow corner on any pin of the clock network, in ps. Sign-off holds register clock
+# pins to 60 ps at the typical corner, where an ASAP7 inverter's edge is about 0.65 times its slow-corner edge on
+# the same load, so 80 ps at SS leaves about 8 ps.
+set clock_slew_limit 80.0
 
 # The tile's clock insertion at its registers, in ps, is what the top balances against. Its view gives it as the
 # clock pin's min and max clock tree path, and the midpoint of the rising pair is taken. The placeholder view has

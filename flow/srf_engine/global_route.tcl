@@ -12,6 +12,12 @@ global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# the compute clock levelled again on the routes, and clock nets with slow edges given stronger drivers
+set block [ord::get_db_block]
+source flow/srf_engine/clock_edit.tcl
+source flow/srf_engine/clock_balance.tcl
+report_corners "global route, clock balanced"
+
 # Setup and hold with the routed wires, scan inputs included for hold. The first global route of the split top
 # tap read -121.9 ps at SS from the fabric FIFO's head slot through an AOI21x1 on a long wire (246 ps) to the
 # config registers' clock gates, which the placement estimate had passed. Setup repair here once lengthened the

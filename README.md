@@ -111,6 +111,15 @@ layout (`make -j 2 checks`): scan shift, SLVT share (tile 2.5%, top 19.3% of 63,
 clock skew fails at 102.1 ps at SS (80.3 ps at FF) against 100 ps, down from 158.0 ps, with the columns 40 ps
 apart on the routed wires. The figures of the earlier layout follow.
 
+**Next build, not yet run.** The commit after d45d9eb changes the top's clock stages, and no build has run them
+yet, so no figure above comes from them. The global route stage levels the compute clock again on the routed
+wires (`flow/srf_engine/clock_balance.tcl`): each column's tap, each leaf of the top's tree (raised to the 90th
+percentile of the leaves' mean arrivals rather than to their mean, since the routed top of aebf547 spread 35 ps
+below its mean and 56 ps above), the top tap against the tiles, and each column's register chain. Both that stage
+and the tree stage also step up the driver of any clock net whose slowest edge at SS exceeds 80 ps, to meet the
+60 ps limit on clock pins at TT that sign-off holds the decoder's half gate to. The shared editing procedures moved to
+`flow/srf_engine/clock_edit.tcl`. A clean build of that commit had reached the tile's detailed route when this was written.
+
 The RTL is frozen at commit 0bbc634: none of this pass's misses called for an RTL change. A later RTL change needs
 a reason from a report, a review or a failing test.
 
