@@ -118,7 +118,7 @@ percentile of the leaves' mean arrivals rather than to their mean, since the rou
 below its mean and 56 ps above), the top tap against the tiles, and each column's register chain. Both that stage
 and the tree stage also step up the driver of any clock net whose slowest edge at SS exceeds 80 ps, to meet the
 60 ps limit on clock pins at TT that sign-off holds the decoder's half gate to. The shared editing procedures moved to
-`flow/srf_engine/clock_edit.tcl`. A clean build of that commit had reached the tile's detailed route when this was written.
+`flow/srf_engine/clock_edit.tcl`. A clean release build of d45d9eb (`make signoff` in a fresh clone with an empty `build/`) rebuilt the tile to GDS and gave **SIGNOFF PASS force_tile: 26 passed** (setup +3.0 ps at SS, hold +8.1 ps at FF, 15.05 mW, `record` within 2% of `runs/signoff.csv`); its top, on the tree stage of d45d9eb, had reached the clock tree when this was written.
 
 The RTL is frozen at commit 0bbc634: none of this pass's misses called for an RTL change. A later RTL change needs
 a reason from a report, a review or a failing test.
