@@ -317,6 +317,13 @@ foreach iterm $srams {
     puts [format "clock_tree: %s beside %s, %.1f um from its driver" [[$iterm getInst] getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
 
+# Drivers of clock nets whose sinks see slow edges step up in strength. Sign-off found 47 register clock pins
+# behind the decoder's half gate at 104.4 ps at the typical corner, against 60 ps. This
+# comes before the levelling below: run after it, the sized-up drivers took the tree stage's skew from 57.2 to
+# 80.6 ps at SS.
+set slow_nets [repair_clock_slew {core_clk fab_clk} $clock_slew_limit 4 {estimate_parasitics -placement}]
+dict for {net slew} $slow_nets { puts [format "clock_tree: %s still at %.1f ps at ss" $net $slew] }
+
 # The tree builder balances the branches behind clock gates only coarsely against the rest. Each gate whose
 # registers come early by more than the tolerance gets delay pairs ahead of its clock pin, a pair for every
 # 20 ps of lead in each round, which stays short of the lead so that no gate overshoots. Gates whose registers
@@ -525,11 +532,6 @@ if {[dict size $early]} {
 dict for {column lag} [chain_lags] {
     puts [format "clock_tree: column %s registers %.1f ps from the tiles' mean at ss" $column [expr {-$lag}]]
 }
-
-# Drivers of clock nets whose sinks see slow edges step up in strength. Sign-off found 47 register clock pins
-# behind the decoder's half gate at 104.4 ps at the typical corner, against 60 ps.
-set slow_nets [repair_clock_slew {core_clk fab_clk} $clock_slew_limit 4 {estimate_parasitics -placement}]
-dict for {net slew} $slow_nets { puts [format "clock_tree: %s still at %.1f ps at ss" $net $slew] }
 
 # legalize the new cells, then the latency of each group at both corners
 global_connect
