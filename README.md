@@ -117,7 +117,7 @@ wires (`flow/srf_engine/clock_balance.tcl`): each column's tap, each leaf of the
 percentile of the leaves' mean arrivals rather than to their mean, since the routed top of aebf547 spread 35 ps
 below its mean and 56 ps above), the top tap against the tiles, and each column's register chain. Both that stage
 and the tree stage also step up the driver of any clock net whose slowest edge at SS exceeds 80 ps, to meet the
-60 ps limit on clock pins at TT that sign-off holds the decoder's half gate to. A first try of the tree stage (commit 251aebd, on the tile's clock-tree views, in a working build) ran to its end: the slew repair, then placed after the levelling, sized up 33 drivers and left the tree stage's skew at 80.6 ps at SS (57.2 ps on bded7fb's tree stage), and 16 clock nets stayed over 80 ps at SS, the worst the top tap's own net `clock_top_10_clock` at 270.6 ps, which the late clock gates moved onto it load with long wires, and the fabric clock's port net at 147.5 ps. The repair now runs before the levelling; that order and the global route stage have not run. The shared editing procedures moved to
+60 ps limit on clock pins at TT that sign-off holds the decoder's half gate to. A first try of the tree stage (commit 251aebd, on the tile's clock-tree views, in a working build) ran to its end: the slew repair, then placed after the levelling, sized up 33 drivers and left the tree stage's skew at 80.6 ps at SS (57.2 ps on bded7fb's tree stage), and 16 clock nets stayed over 80 ps at SS, the worst the top tap's own net `clock_top_10_clock` at 270.6 ps, which the late clock gates moved onto it load with long wires, and the fabric clock's port net at 147.5 ps. With the repair moved before the levelling (527ad07) the tree stage read 78.8 ps at SS and 52.9 ps at FF, so the order was not the cause; both tries used the tile's clock-tree views, not the final views behind the 57.2 ps, so the two figures are not yet comparable and the cause of the rise is not known. The global route stage has not run. The shared editing procedures moved to
 `flow/srf_engine/clock_edit.tcl`. A clean release build of d45d9eb (`make signoff` in a fresh clone with an empty `build/`) rebuilt the tile to GDS and gave **SIGNOFF PASS force_tile: 26 passed** (setup +3.0 ps at SS, hold +8.1 ps at FF, 15.05 mW, `record` within 2% of `runs/signoff.csv`); its top, on the tree stage of d45d9eb, had reached the clock tree when this was written.
 
 The RTL is frozen at commit 0bbc634: none of this pass's misses called for an RTL change. A later RTL change needs
