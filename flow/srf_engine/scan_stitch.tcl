@@ -78,6 +78,91 @@ proc splice_scan {stage flops} {
         [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
+# The stitcher orders each chain by location alone, so that in the bit-sliced FIFOs and queues neighbouring flops
+# sit behind different clock gates: on the tree of the first routed tops a shift hop between two gates' registers
+# had a few hundred ps of clock path that the two did not share, and the tree stage of 527ad07 found hold misses
+# at SS on 3,705 scan inputs (1,869 in the source FIFO, 945 in the walk queue), more than the hold repair's buffer
+# limit could mend. Each chain is therefore stitched again with the flops of one clock net (a clock gate's output,
+# or the ungated clock) together, in the order in which the location order first meets each net, and the flops of
+# a net in their location order. The chain's first and last flops stay.
+# a buffer beside the driver of a scan hop longer than the hop limit, so that the long scan wire does not load a
+# functional net; returns the net that the next scan input joins
+proc scan_hop {net from to name net_name} {
+    global scan_hop_limit
+    set block [ord::get_db_block]
+    if {[scan_distance $from $to] <= $scan_hop_limit * [$block getDbUnitsPerMicron]} { return $net }
+    set hop [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    $hop setLocation {*}$from
+    $hop setPlacementStatus PLACED
+    [$hop findITerm A] connect $net
+    set net [odb::dbNet_create $block $net_name]
+    [$hop findITerm Y] connect $net
+    return $net
+}
+proc clock_key {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+proc group_chain {input output} {
+    global scan_hop_limit
+    set block [ord::get_db_block]
+    # walk the chain from its scan input through hop buffers and scan inputs
+    set net [[$block findBTerm $input] getNet]
+    set flops {}
+    set hops {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$inst findITerm QN]; lappend flops $inst; break }
+            if {[string match scan_hop_* [$inst getName]]} { set next [$inst findITerm Y]; lappend hops $inst; break }
+        }
+        if {$next eq ""} break
+        set net [$next getNet]
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $output] < 0 || [llength $flops] < 3} {
+        error "scan_stitch: the chain from $input ends at [$net getName], not at $output"
+    }
+    # the same flops grouped by clock net
+    set rank {}
+    foreach inst [lrange $flops 1 end-1] {
+        set key [clock_key $inst]
+        if {![dict exists $rank $key]} { dict set rank $key [dict size $rank] }
+    }
+    set middle [lsort -integer -index 1 [lmap inst [lrange $flops 1 end-1] {list $inst [dict get $rank [clock_key $inst]]}]]
+    set order [list [lindex $flops 0] {*}[lmap item $middle {lindex $item 0}] [lindex $flops end]]
+    set crossings 0
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        if {[clock_key [lindex $order $index]] ne [clock_key [lindex $order $index-1]]} { incr crossings }
+    }
+    # undo the stitch between the first and the last flop, hop buffers included, and stitch in the new order
+    foreach inst $hops {
+        set hop_net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $hop_net
+    }
+    foreach inst $order { [$inst findITerm SI] disconnect }
+    set tail_net [[[lindex $order end] findITerm QN] getNet]
+    [$block findBTerm $output] disconnect
+    set previous [[$block findBTerm $input] getNet]
+    set previous_location [scan_port_location $input]
+    set buffers 0
+    set chain [regsub -all {[^0-9]} $input ""]
+    foreach inst $order {
+        set location [scan_location $inst]
+        set hop_net [scan_hop $previous $previous_location $location scan_hop_c${chain}_[expr {$buffers + 1}] \
+            scan_hop_net_c${chain}_[expr {$buffers + 1}]]
+        if {$hop_net ne $previous} { incr buffers }
+        set previous $hop_net
+        [$inst findITerm SI] connect $previous
+        set previous [scan_net [$inst findITerm QN] "[$inst getName]_scan"]
+        set previous_location $location
+    }
+    [$block findBTerm $output] connect $tail_net
+    puts "scan_stitch: $input grouped by [dict size $rank] clock nets, $crossings crossings, $buffers hop buffers"
+}
+
 set domains {core_clk {8 9 10} fab_clk {11}}
 set assigned {}
 set channel_flops {}
@@ -105,7 +190,8 @@ dict for {clock chains} $domains {
     set outputs [lmap chain $chains {format "scan_out\[%d\]" $chain}]
     lassign [stitch_scan_chains $flops $inputs $outputs BUFx2_ASAP7_75t_L $scan_hop_limit] lengths buffers
     dict for {output length} $lengths { puts "scan_stitch: $output after $length $clock flops" }
-    puts "scan_stitch: $buffers hop buffers in the $clock chains"
+    puts "scan_stitch: $buffers hop buffers in the $clock chains by location"
+    foreach input $inputs output $outputs { group_chain $input $output }
     foreach stage $first_stages { splice_scan $stage $flops }
 
     # the stitcher numbers its hop buffers from one at every call, so each domain's get its own prefix
@@ -119,20 +205,7 @@ dict for {clock chains} $domains {
 
 # The column reset registers in the middle channel trail chain 10 from west to east. The one long hop, from
 # the east end back to the port, is then the one that functional mode does not time for setup.
-set hop_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set hops 0
-proc scan_hop {net from to} {
-    global hop_master hops scan_hop_limit
-    set block [ord::get_db_block]
-    if {[scan_distance $from $to] <= $scan_hop_limit * [$block getDbUnitsPerMicron]} { return $net }
-    set hop [odb::dbInst_create $block $hop_master "channel_scan_hop_[incr hops]"]
-    $hop setLocation {*}$from
-    $hop setPlacementStatus PLACED
-    [$hop findITerm A] connect $net
-    set net [odb::dbNet_create $block "channel_scan_hop_net_$hops"]
-    [$hop findITerm Y] connect $net
-    return $net
-}
 set bterm [$block findBTerm {scan_out[10]}]
 set previous [$bterm getNet]
 $bterm disconnect
@@ -144,12 +217,18 @@ if {$previous_location eq ""} { error "scan_stitch: scan_out\[10\] has no driver
 foreach item [lsort -integer -index 1 $channel_flops] {
     set inst [lindex $item 0]
     set location [scan_location $inst]
-    set previous [scan_hop $previous $previous_location $location]
+    set next [scan_hop $previous $previous_location $location channel_scan_hop_[expr {$hops + 1}] \
+        channel_scan_hop_net_[expr {$hops + 1}]]
+    if {$next ne $previous} { incr hops }
+    set previous $next
     [$inst findITerm SI] connect $previous
     set previous [scan_net [$inst findITerm QN] "[$inst getName]_scan"]
     set previous_location $location
 }
-set previous [scan_hop $previous $previous_location [scan_port_location {scan_out[10]}]]
+set next [scan_hop $previous $previous_location [scan_port_location {scan_out[10]}] channel_scan_hop_[expr {$hops + 1}] \
+    channel_scan_hop_net_[expr {$hops + 1}]]
+if {$next ne $previous} { incr hops }
+set previous $next
 $bterm connect $previous
 puts "scan_stitch: [llength $channel_flops] channel flops trail scan_out\[10\], $hops hop buffers"
 
