@@ -416,16 +416,28 @@ proc gate_rounds {groups} {
 gate_rounds $groups
 
 # A gate whose registers still come late sits on a deep branch of the gates' tree with a deep sub-tree of its own
-# (about 50 ps late for the fabric FIFO's head slots at SS). Such a gate moves onto the top tap's own net, ahead of
-# the gates' tree, and the rounds then delay it back into line.
+# (about 50 ps late for the fabric FIFO's head slots at SS). Such a gate moves ahead of the gates' tree onto a
+# branch of its own from the top tap, and the rounds then delay it back into line. The branch is an inverter pair:
+# the first beside the top tap, the second halfway to the gate. Hung on the top tap's net itself, the long wires
+# to these gates gave that net a 270.6 ps edge at SS, and the registers behind the decoder's half gate 104.4 ps at
+# the typical corner in sign-off, against 60 ps.
 set late [dict keys [dict filter [gate_leads $groups] script {gate lead} {expr {$lead < 0}}]]
 foreach gate $late {
     set clock_pin [[$block findInst $gate] findITerm CLK]
+    lassign [centre [[$block findInst $gate] getBBox]] gate_x gate_y
+    lassign $top_point top_x top_y
+    set name clock_late_[regsub -all {[^A-Za-z0-9_]} $gate _]
+    set lead_net [add_stage $inverter_master ${name}_lead $top_point $top_net]
+    set branch_net [add_stage $inverter_master $name [list [expr {($top_x + $gate_x) / 2}] [expr {($top_y + $gate_y) / 2}]] $lead_net]
     $clock_pin disconnect
-    $clock_pin connect $top_net
+    $clock_pin connect $branch_net
+    puts [format "clock_tree: late gate %s on a branch of its own, %.1f um from the top tap" $gate \
+        [expr {abs($gate_x - $top_x) + abs($gate_y - $top_y)}]]
 }
 if {[llength $late]} {
-    puts "clock_tree: [llength $late] late clock gates moved onto [$top_net getName]"
+    puts "clock_tree: [llength $late] late clock gates moved onto branches of [$top_net getName]"
+    set slow_nets [repair_clock_slew {core_clk fab_clk} $clock_slew_limit 4 {estimate_parasitics -placement}]
+    dict for {net slew} $slow_nets { puts [format "clock_tree: after the move, %s still at %.1f ps at ss" $net $slew] }
     gate_rounds $groups
 }
 dict for {gate lead} [gate_leads $groups] {
