@@ -416,26 +416,31 @@ proc gate_rounds {groups} {
 gate_rounds $groups
 
 # A gate whose registers still come late sits on a deep branch of the gates' tree with a deep sub-tree of its own
-# (about 50 ps late for the fabric FIFO's head slots at SS). Such a gate moves ahead of the gates' tree onto a
-# branch of its own from the top tap, and the rounds then delay it back into line. The branch is an inverter pair:
-# the first beside the top tap, the second halfway to the gate. Hung on the top tap's net itself, the long wires
-# to these gates gave that net a 270.6 ps edge at SS, and the registers behind the decoder's half gate 104.4 ps at
-# the typical corner in sign-off, against 60 ps.
+# (about 50 ps late for the fabric FIFO's head slots at SS). Such gates move ahead of the gates' tree onto a branch
+# from the top tap, one for each unit, and the rounds then delay each back into line. A branch is an inverter pair:
+# the first beside the top tap, the second at the centre of the unit's late gates. Hung on the top tap's net
+# itself, the long wires to these gates gave that net a 270.6 ps edge at SS, and the registers behind the
+# decoder's half gate 104.4 ps at the typical corner in sign-off, against 60 ps; a pair for each gate still left
+# it at 200.1 ps, from the 26 inverter inputs.
 set late [dict keys [dict filter [gate_leads $groups] script {gate lead} {expr {$lead < 0}}]]
-foreach gate $late {
-    set clock_pin [[$block findInst $gate] findITerm CLK]
-    lassign [centre [[$block findInst $gate] getBBox]] gate_x gate_y
-    lassign $top_point top_x top_y
-    set name clock_late_[regsub -all {[^A-Za-z0-9_]} $gate _]
-    set lead_net [add_stage $inverter_master ${name}_lead $top_point $top_net]
-    set branch_net [add_stage $inverter_master $name [list [expr {($top_x + $gate_x) / 2}] [expr {($top_y + $gate_y) / 2}]] $lead_net]
-    $clock_pin disconnect
-    $clock_pin connect $branch_net
-    puts [format "clock_tree: late gate %s on a branch of its own, %.1f um from the top tap" $gate \
-        [expr {abs($gate_x - $top_x) + abs($gate_y - $top_y)}]]
+set units {}
+foreach gate $late { dict lappend units [lindex [split $gate /] 0] $gate }
+dict for {unit gates} $units {
+    set points [lmap gate $gates {centre [[$block findInst $gate] getBBox]}]
+    set unit_point [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    set lead_net [add_stage $inverter_master clock_late_${unit}_lead $top_point $top_net]
+    set branch_net [add_stage $inverter_master clock_late_$unit $unit_point $lead_net]
+    foreach gate $gates {
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $branch_net
+    }
+    puts [format "clock_tree: %d late gates of %s on a branch of their own, %.1f um from the top tap" [llength $gates] \
+        $unit [expr {abs([lindex $unit_point 0] - [lindex $top_point 0]) + abs([lindex $unit_point 1] - [lindex $top_point 1])}]]
 }
 if {[llength $late]} {
-    puts "clock_tree: [llength $late] late clock gates moved onto branches of [$top_net getName]"
+    puts "clock_tree: [llength $late] late clock gates moved onto [dict size $units] branches of [$top_net getName]"
     set slow_nets [repair_clock_slew {core_clk fab_clk} $clock_slew_limit 4 {estimate_parasitics -placement}]
     dict for {net slew} $slow_nets { puts [format "clock_tree: after the move, %s still at %.1f ps at ss" $net $slew] }
     gate_rounds $groups
