@@ -281,6 +281,34 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx4_ASAP7_75t_L] \
     -sink_clustering_enable -repair_clock_nets
 
+# The tree builder leaves its last buffers at the branch points of its H-tree, up to 60 um from their sinks: the
+# leaf behind the decoder's half gate was a BUFx24 at 139 um driving 13 registers between 169 and 191 um, whose
+# pins saw 96 to 114 ps at SS on the wire. Each buffer of the tree that drives only registers and SRAMs moves to
+# the centre of its sinks when it stands more than leaf_move_limit um from it; the legalization below places it.
+set leaf_move_limit 10.0
+set moved 0
+foreach net [clock_network_nets {core_clk fab_clk}] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { set points {}; break }
+        lappend points [centre [[$iterm getInst] getBBox]]
+    }
+    if {![llength $points]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set inst [$driver getInst]
+    lassign [centre [$inst getBBox]] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_move_limit} continue
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu [expr {$y - [microns [$master getHeight]] / 2}]]
+    incr moved
+}
+detailed_placement
+puts "clock_tree: $moved leaf buffers moved to the centre of their sinks"
+
 # Each SRAM clock pin gets a driver of its own beside the nearest leaf of the top tap's register tree, never behind
 # a clock gate. On the leaf net itself the macro's pin load made that leaf's registers 20 to 35 ps late.
 set leaves {}
