@@ -16,6 +16,11 @@ report_corners "global route"
 set block [ord::get_db_block]
 source flow/srf_engine/clock_edit.tcl
 source flow/srf_engine/clock_balance.tcl
+# After the balance's incremental edits the repair below stopped on EST-0104 (inconsistent parasitics state), so
+# the design is routed afresh and estimated again before it.
+global_route -congestion_report_file $build/5_1_congestion_balanced.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_corners "global route, clock balanced"
 
 # Setup and hold with the routed wires, scan inputs included for hold. The first global route of the split top
