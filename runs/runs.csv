@@ -34,3 +34,7 @@ force_tile-grt-margins,force_tile,route,-1.3,-1.3,9.8,0,,,,"global route only, w
 srf_engine-final-release,srf_engine,final,13.1,0.0,-2.0,0,0,168756,59940,"release build of 369d1ef: detailed route 0 violations after 7 passes (3 h 00 min, 12 threads); ECO swaps 11 RVT + 1 SLVT; sign-off slack hold -1.0 ps FF, slew 53 pins at FF; flat skew 158.0 ps SS"
 force_tile-final-360a681,force_tile,final,3.0,0.0,8.1,0,0,7091,50608,"release build of 360a681: slew and cap margins, second repair round, path swaps; 58.5%; sign-off electrical, slack and lvs pass"
 srf_engine-final-aebf547,srf_engine,final,43.9,0.0,-1.5,0,0,169030,,"release build of aebf547 (tree of inverter pairs, layout stages of bded7fb, tile of 360a681): detailed route 0 violations after 8 passes (3 h 15 min, 12 threads); global route -11.8 ps SS before the ECO; ECO 98 launchers + 13 path cells to RVT; tree-measure skew 90.9 ps SS, 69.3 ps FF"
+srf_engine-tree-per-gate,srf_engine,cts,,,,,,,,"working run, tile clock-tree views: late gates each on a branch; skew 57.3 ps SS / 62.2 ps FF; hold repair stopped at 12,572 buffers (RSZ-0060), 8,228 endpoints, mostly scan inputs between clock gates"
+srf_engine-tree-grouped,srf_engine,cts,20.3,0.0,9.9,,,,,"working run, tile clock-tree views: chains grouped by clock net, one late-gate branch per unit; skew 54.3 ps SS / 59.6 ps FF; 1,149 hold buffers"
+srf_engine-tree-leaves,srf_engine,cts,6.2,0.0,10.0,,,,,"working run, tile clock-tree views: and 33 leaf buffers moved to their sinks; skew 49.6 ps SS / 57.0 ps FF; 1,183 hold buffers"
+srf_engine-grt-balance,srf_engine,route,21.6,0.0,9.2,0,,,,"working run, global route only, tile clock-tree views: first run of the clock balance on the routes (415 delay pairs); skew 56.2 ps SS / 72.4 ps FF; 590 hold buffers"

@@ -1,0 +1,83 @@
+srf_engine: scan chains grouped by clock net, late gates and leaf buffers
+=========================================================================
+
+Working runs of the top's placement and clock tree stages in one build folder, on the tile's clock-tree views of
+the release build started at commit c9c9629 (the tile rebuilt from an empty folder), 4 threads.
+The figures below are the tree stage's own placement estimate; none of them is a routed or sign-off figure.
+
+Cause
+-----
+
+The first run, at commit c9c9629 with the per-gate branches of 1263b4c (each late clock gate on an inverter pair
+of its own from the top tap), read 57.3 ps of skew at SS and 62.2 ps at FF at the tree stage, and the hold repair after the tree stopped::
+
+    [INFO RSZ-0046] Found 8228 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12572 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Of the 3,705 hold misses at SS before repair (5,875 at FF), all but about a hundred were scan inputs: 1,869 in the
+source FIFO, 945 in the walk queue, 176 in the fabric FIFO's head slots (the worst, -186.0 ps, from ``scan_in[9]``).
+The top's chains are stitched by location, so in the bit-sliced FIFOs and queues each shift hop joins two entries
+behind different clock gates. The worst source FIFO hop, ``g_entry[0].value[19]`` to ``g_entry[14].value[19]``,
+shared its clock path only down to the top tap; below it the launch took 235 ps and the capture 330 ps at SS with
+the derates, each gate behind its own branch and seven delay pairs. The top tap's net was still at 200.1 ps at SS,
+loaded by the 26 INVx11 inputs of the per-gate branches.
+
+Changes
+-------
+
+- ``flow/srf_engine/scan_stitch.tcl``: each chain is stitched again with the flops of one clock net together, in
+  the order in which the location order first meets each net; the chain's ends stay. The three compute chains
+  cross between clock nets 28, 70 and 73 times, the fabric chain 11 times; hop buffers rose from 54 to 334.
+- ``flow/srf_engine/clock_tree.tcl``: one branch (an inverter pair from the top tap to the centre of the gates) for
+  each unit's late gates: 15 in the source FIFO, 8 in the walk queue, 8 in the result capture, 2 each in the
+  decoder and the fabric FIFO.
+- ``flow/srf_engine/clock_tree.tcl``: every buffer of the tree builder that drives only registers and SRAMs moves
+  to the centre of its sinks when more than 10 um from it (33 buffers). The leaf behind the decoder's half gate
+  had stood 60 um from its 13 registers, which saw 96 to 114 ps at SS.
+
+Result
+------
+
+=============================== ============== ================ ================
+tree stage, cts views           first run      grouped chains,  and leaf buffers
+                                               branch per unit  moved
+=============================== ============== ================ ================
+skew SS / FF, tiles included    57.3 / 62.2 ps 54.3 / 59.6 ps   49.6 / 57.0 ps
+top registers' mean at SS       988 ps         902 ps           902 ps
+delay pairs on each column tap  6              1                1
+hold endpoints before repair    8,228          1,189            1,154
+hold buffers                    12,572 (limit) 1,149            1,183
+after repair, setup SS          not reached    +20.3 ps         +6.2 ps
+after repair, hold SS / FF      not reached    +15.5 / +9.9 ps  +14.2 / +10.0 ps
+=============================== ============== ================ ================
+
+Clock nets still over the flow's 80 ps at SS after the slew repair: the fabric clock's port net (147.7 ps), the
+trunk's last net (108.0 ps, seven tap inputs along 97 um), the leads of the fabric FIFO's and the result capture's
+late-gate branches (157.9 and 105.8 ps, one inverter input each at 159 and 121 um), and nine inner nets of the top
+registers' tree driven by BUFx24 (82 to 136 ps). Each of these drives only tree cells, not a register.
+
+Global route
+------------
+
+The same working build continued through the global route stage (898 s), the first run of the clock balance on
+the routes (``flow/srf_engine/clock_balance.tcl``). The first try stopped in the repair after the balance on
+``EST-0104`` (inconsistent parasitics state); with a fresh route and estimate after the balance (a612dea)::
+
+    global route: ss setup -104.9 ps ...                      (before the balance)
+    clock core_clk ss skew 59.9 ps over every sink, tiles included
+    clock core_clk ff skew 63.9 ps over every sink, tiles included
+    clock_balance: leaves from 925.6 to 973.6 ps at ss, target 951.0 ps
+    clock_balance: columns and leaves, 415 delay pairs ahead of 412 of 987, 17.1 ps a pair on average
+    clock_balance: column taps, none early by more than 10.0 ps
+    clock_balance: column register chains, none early by more than 10.0 ps
+    global route, clock balanced: ss setup -100.4 ps, tns -4684.3 ps, hold -0.7 ps
+    global route, after repair: ss setup 21.6 ps, tns 0.0 ps, hold 17.1 ps
+    global route, after repair: ff setup 184.2 ps, tns 0.0 ps, hold 9.2 ps
+    clock core_clk ss skew 56.2 ps over every sink, tiles included
+    clock core_clk ff skew 72.4 ps over every sink, tiles included
+
+No layer overflowed (6.33% of the resources, 640,361 um of wire); the repair added 134 buffers for slew and wire
+length and 590 hold buffers. The balance levels at SS only: it took the skew at SS from 59.9 to 55.3 ps and the
+skew at FF from 63.9 to 67.1 ps, since the INVx3 delay pairs scale between the corners otherwise than the tree's
+buffers. The stage "global route" line's setup before the balance is -104.9 ps at SS; the repair closes it.
