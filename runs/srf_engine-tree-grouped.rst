@@ -79,5 +79,6 @@ the routes (``flow/srf_engine/clock_balance.tcl``). The first try stopped in the
 
 No layer overflowed (6.33% of the resources, 640,361 um of wire); the repair added 134 buffers for slew and wire
 length and 590 hold buffers. The balance levels at SS only: it took the skew at SS from 59.9 to 55.3 ps and the
-skew at FF from 63.9 to 67.1 ps, since the INVx3 delay pairs scale between the corners otherwise than the tree's
-buffers. The stage "global route" line's setup before the balance is -104.9 ps at SS; the repair closes it.
+skew at FF from 63.9 to 67.1 ps. Why FF moved the other way was not analysed; the INVx3 delay pairs, which may
+scale between the corners otherwise than the tree's buffers, are one suspect. Setup before the balance read
+-104.9 ps at SS (TNS -5.17 ns), which the repair closes.
