@@ -14,113 +14,82 @@ model in any order. Trees, particles, groups and configuration arrive as packets
 
 ## Status
 
-The design is not signed off; `force_tile` is, on its layout of commit 360a681. Both levels have been taken to GDS and through `signoff` in a release build (a
-clean clone with an empty `build/`): `make signoff` at commit aa2cd43, continued at 369d1ef, whose layout stages
-are those of aa2cd43 (369d1ef renews only the bump points of the sign-off configuration). The RTL is that of
-commit 0bbc634. The top's sign-off configuration and bench were then mended (d9af434) and the checks they
-touch run again on the same layout. Later commits change the flow for the next build (below); of those, only
-the tile has been built, in a second release build at commit 360a681. Working runs that decided something are
-recorded in `runs/`.
+**force_tile is signed off; srf_engine is not.** `signoff` is the project's sign-off, and only its SIGNOFF PASS
+counts. Open items stand in `signoff/pending` with their figures and causes. Working runs that decided something
+are recorded in `runs/` (`runs/runs.csv` is the table).
 
-**force_tile**, release build of 369d1ef: routed, streamed, 58.4% (58.7% by the project's check), setup +3.9 ps
-at SS and hold +2.3 ps at FF; `signoff` SIGNOFF OPEN, 25 checks passed and `electrical` open: 31 pins over the FF
-slew limit, worst 332.3 ps, on one placement buffer's net. Its figures are in `runs/signoff.csv`.
+**force_tile.** The release build started at commit c9c9629 (`make signoff` in a clean clone with an empty
+`build/`; the tile's flow is unchanged since commit 360a681) rebuilt the tile to GDS in about 50 minutes and gave
+**SIGNOFF PASS force_tile: 26 passed** (not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals,
+faults). Its final report: setup +3.0 ps at SS, hold +8.1 ps at FF, 7,091.4 um2 of cells, 58.5% utilization,
+SLVT 2.5% of 50,624 cells, the same figures as the earlier release builds of 360a681 and d45d9eb.
 
-**force_tile**, release build of 360a681 (20% slew margins and a second repair round at global route, path
-swaps in the ECO stage): routed with 0 violations, hold +8.1 ps at FF and setup +3.0 ps at SS after the ECO
-swaps. Its `signoff` run passed every check, `electrical` (the 332 ps miss) among them, and `record` (figures
-within 2% of `runs/signoff.csv`); the verdict read SIGNOFF FAIL only because the pending list of that commit still
-held the electrical row, which commit 511ccf1 removed. `signoff run signoff/force_tile.toml -j 8` at commit f75aa52
-on the same layout then gave **SIGNOFF PASS force_tile: 26 passed** (not applicable: lock, frozen, macros, antenna,
-rebuilt, levels, goals, faults). That layout is the tile's: the top has not yet been built on it.
+**srf_engine, last routed layout.** The release build of commit aebf547 (the tile of 360a681, the tree of
+inverter pairs, `runs/srf_engine-tree-pairs.rst`) is the latest top that reached GDS and `signoff`: routed in
+3 h 15 min on 12 threads with 0 violations, ECO, fill, extraction and GDS done; final report setup +43.9 ps at SS,
+hold -1.5 ps at FF, 169,030 um2 of cells. Its `signoff` run:
 
-**srf_engine**, release build of 369d1ef: routed in 3 h 00 min on 12 threads with 0 violations after seven
-passes (`runs/srf_engine-route-release.rst`), ECO, fill, extraction and GDS done. Final report: setup +13.1 ps
-at SS, hold -2.0 ps at FF on one path from `fabric_data[7]`, skew 72.5 ps SS and 63.4 ps FF by the tree's
-measure (each tile at its mean insertion), 168,756 um2 of cells. `signoff` on this layout:
-
-| check | result |
+| check | result on the layout of aebf547 |
 |---|---|
-| size, design, bench, coverage, mutants | pass |
-| structure, equiv, rtl, crossings, gatesim, power | failed in the first run on configuration and bench alone; pass with those of d9af434 |
-| placement, grid, parasitics, corners, macros, clocks, sdc, constrained, exceptions | pass |
+| size, design, bench, structure, equiv, coverage, crossings, placement, gatesim, rtl, mutants, parasitics, corners, grid, power, constrained, exceptions, sdc, ir, macros | pass |
+| electrical, lvs | every item passed; the verdict read fail only because that commit's pending list still held their rows, since removed |
+| slack | open: hold -0.7 ps at FF on two walk-queue endpoints behind a clock gate that the tree moved onto the top tap |
+| clocks | fail: clock slew at TT 104.4 ps against 60 ps on 47 register clock pins behind the decoder's half gate |
 | antenna | not applicable (the kit has no antenna rules) |
-| lvs | 155 M4 wire ends at one SRAM's pin edge missing from the GDS; the DEF rewrite of d5b49fe rewrites those 155 ends, and lvs on a GDS streamed with it had not ended at the end of the session |
-| slack | hold -1.0 ps at FF in both modes, one endpoint (`fabric_data[7]`); every other item passes |
-| electrical | slew over 320 ps: 46 pins at SS, 32 at TT, 53 at FF, worst 355 ps |
-| ir | failed first with the old bench in its activity run; with that of d5b49fe, 0.95% (6.7 mV), pass |
-| drc, routing, levels, record | had not reported at the end of the session |
+| drc, routing, levels, record | had not reported when that build's session ended |
 
-The project's own checks on the routed databases of that build (`make checks checks-bad`, every bad input seen to
-fail): scan shift through every chain PASS (tile 4 chains, 7,354 flops; top 12 chains, 98,298 flops through the
-tiles); SLVT share PASS (tile 2.5%, top 20.2%); tile utilization PASS (58.7%); channels PASS (widest 9.976 um);
-flat timing FAIL (hold -1.0 ps at FF, the path above; every tile-to-tile hop passes); clock skew FAIL (158.0 ps at
-SS and 125.5 ps at FF over every compute register, tiles included: the top's own registers spread 155 ps, each
-tile 74 to 79 ps in place against 34.6 ps alone, and column 3 arrives about 50 ps after column 0).
+The project's checks on that layout (`make checks`): scan shift through every chain, SLVT share (tile 2.5%, top
+19.3% of 63,581 cells), tile utilization (58.9%) and channels (9.976 um widest) pass; flat timing fails on the
+same -0.7 ps hold at FF (setup +1.2 ps at SS, every tile-to-tile hop passes); clock skew fails at 102.1 ps at SS
+(80.3 ps at FF) against 100 ps, the columns 40 ps apart on the routed wires against 11.7 ps at the tree stage.
+
+**srf_engine, this pass.** Four changes to the top's flow answer those misses; none of them has yet reached a
+routed database (`runs/srf_engine-tree-grouped.rst`, working runs on the tile's clock-tree views):
+
+- The top's scan chains are stitched again with the flops of one clock net together (`flow/srf_engine/scan_stitch.tcl`).
+  Stitched by location alone, neighbouring flops of the bit-sliced FIFOs and queues sat behind different clock
+  gates, and the hold repair after the tree met 8,228 hold misses, nearly all on scan inputs, and stopped at its
+  buffer limit (12,572). Grouped, it needs 1,149 to 1,183 buffers.
+- Late clock gates hang on one inverter-pair branch for each unit from the top tap, no longer on the top tap's own
+  net, which their long wires had slowed to 270.6 ps at SS (the likely cause of the `clocks` miss).
+- The tree builder's leaf buffers move to the centre of their registers: the leaf behind the decoder's half gate
+  had stood 60 um from its 13 registers (96 to 114 ps at SS).
+- The global route stage levels the compute clock again on the routes (`flow/srf_engine/clock_balance.tcl`).
+
+Tree stage with all four: skew 49.6 ps at SS and 57.0 ps at FF, tiles included (57.2 and 58.3 ps in the build of
+aebf547, on the final tile views), setup +6.2 ps at SS and hold +10.0 ps at FF after the repair. Global route:
+no overflow, setup +21.6 ps at SS, hold +9.2 ps at FF, skew 56.2 ps at SS and 72.4 ps at FF; the balance levels at
+SS only and raised the skew at FF from 63.9 to 67.1 ps (cause not analysed).
+
+**Release build in progress.** A clean release build (`make signoff`, empty `build/`) started this session at
+c9c9629 and took the later commits of the session before each top stage ran; its top was in global routing at
+commit a612dea when this was written, with detailed routing (about 3 h 15 min) and the top's `signoff` still
+ahead. No routed or sign-off figure of the top comes from it yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.9 ps (369d1ef) and +3.0 ps (360a681); top +13.1 ps routed, +11.4 ps flat | release builds, sign-off and `make checks` |
-| hold at SS and FF | 8 ps uncertainty | tile +2.3 ps (369d1ef) and +8.1 ps (360a681) at FF; top -2.0 ps at FF alone, -1.0 ps in sign-off and flat | release builds |
+| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +43.9 ps routed, +1.2 ps flat | tile: release build of c9c9629; top: release build of aebf547, sign-off and `make checks` |
+| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top -0.7 ps at FF in sign-off and flat | same |
 | fabric ports | 500 ps in, 560 ps out on fab_clk, from the mean arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | `make ci` (ci-early) |
-| clock skew | at most 100 ps, tiles included | 102.1 ps at SS, 80.3 ps at FF (flat, every compute register; 158.0 and 125.5 ps on the layout of 369d1ef) | `make checks`, release build of aebf547 |
-| SLVT share | at most 32% of cells at each level | tile 2.5%, top 20.2% | `make checks` |
-| tile utilization | 60% | 58.7% | `make checks` |
+| clock skew | at most 100 ps, tiles included | 102.1 ps at SS, 80.3 ps at FF (flat, every compute register) | `make checks`, release build of aebf547 |
+| SLVT share | at most 32% of cells at each level | tile 2.5%, top 19.3% | `make checks`, release build of aebf547 |
+| tile utilization | 60% | 58.5% (final report), 58.9% by the project's check | release builds of c9c9629 and aebf547 |
 | channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks` |
-| routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release build |
+| routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release builds |
 | static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% from the bump points | sign-off of each level |
-| tile power | no limit | 15.0 mW at TT (sign-off) | sign-off of `force_tile` |
+| tile power | no limit | 15.05 mW at TT (sign-off) | sign-off of `force_tile` |
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle in the bench; every hop passes in flat timing | `force_tile_tb +test=hop`, `make checks` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
-| size | about 466,000 placed cells | tile 50,432 cells; top 59,940 cells outside the tiles; 12 tiles, chosen as nearest | `make checks` (SLVT count) |
+| size | about 466,000 placed cells | tile 50,624 cells; top 63,581 cells outside the tiles; 12 tiles, chosen as nearest | final reports, `make checks` |
 | function | bit-exact against the model | both benches pass, and on both final netlists (gatesim) | sign-off |
 | scan | every flop in a chain, chains shift | every chain shifts on the routed netlists | `make checks` |
 | reset | no control output unknown after reset | none, at both levels, in a four-state simulation | `make checks-ci` |
 
-Open items stand in `signoff/pending` with their figures. What changed in this pass, each with the run behind it:
+The locked sign-off limits for the cell counts (56,000 for the tile, 36,000 for the top) are twice the
+requirements' planned figures; `size` passes against the locked figures, and no pending row stands for it.
 
-- The top's sign-off configuration renews its bump points (the die grew with the tile) and declares scan
-  insertion, the reserved result bits and the clock and reset crossings; the top's bench judges `scan_out` for X
-  only, as the interface leaves it undefined in functional mode after insertion (it had failed every run on the
-  final netlist).
-- The DEF wire-end rewrite also handles paths that start with a short zero-extension step (lvs on the top).
-- The tile's global route repairs with 20% slew and capacitance margins and a second round on the new routes
-  (`runs/force_tile-grt-margins.rst`); the top's global route takes the same margins (not yet built).
-- The ECO stages share one swap procedure and also swap cells along the data path of hold misses that no flop
-  swap reaches (not yet in a top build).
-- The top's GDS stage rewrites a copy of the DEF, so that its input keeps its content stamp.
-
-**srf_engine**, release build of aebf547 (a clean clone: the tile of 360a681, the top from synthesis on the
-layout stages of bded7fb, whose clock tree is that of 95bbca0, and the ECO stage of aebf547): the compute clock's
-trunk, branches and delay elements are inverter pairs, each column and each early leaf is levelled, SRAMs have
-their own clock drivers, and late clock gates move onto the top tap (`runs/srf_engine-tree-pairs.rst`). Routed
-in 3 h 15 min on 12 threads with 0 violations after eight passes, ECO, fill, extraction and GDS done. Final
-report: setup +43.9 ps at SS, hold -1.5 ps at FF on three endpoints (the scan input of
-`g_column[0].u_tile_south`, two walk-queue entries), 169,030 um2 of cells, skew 90.9 ps at SS and 69.3 ps at FF
-by the tree's measure, where the columns came 40.1 ps apart on the routed wires against 11.7 ps at the tree
-stage. The tile's `signoff` in the same build gave **SIGNOFF PASS force_tile: 26 passed**. The top's `signoff`
-was still running when this was written. Its results so far, at commit aebf547 with that commit's pending list:
-size, design, bench, structure, equiv, coverage, crossings, placement, gatesim, rtl, mutants, parasitics, corners,
-grid, power, constrained, exceptions, sdc, ir and macros pass; electrical and lvs pass every item and fails only because the
-pending list still held their rows, which are now removed (lvs on the GDS with the wire-end rewrite of d5b49fe); slack is open on hold -0.7 ps at FF on two walk-queue
-endpoints (-0.9 ps in all); clocks fails on clock slew at TT, 104.4 ps against 60 ps on 47 pins behind the
-decoder's half gate. drc, routing, levels and record had not reported. The project's checks on this
-layout (`make -j 2 checks`): scan shift, SLVT share (tile 2.5%, top 19.3% of 63,581 cells), tile utilization
-(58.9%) and channels (9.976 um) pass; flat timing fails on the same -0.7 ps hold at FF (setup +1.2 ps at SS);
-clock skew fails at 102.1 ps at SS (80.3 ps at FF) against 100 ps, down from 158.0 ps, with the columns 40 ps
-apart on the routed wires. The figures of the earlier layout follow.
-
-**Next build, not yet run.** The commit after d45d9eb changes the top's clock stages, and no build has run them
-yet, so no figure above comes from them. The global route stage levels the compute clock again on the routed
-wires (`flow/srf_engine/clock_balance.tcl`): each column's tap, each leaf of the top's tree (raised to the 90th
-percentile of the leaves' mean arrivals rather than to their mean, since the routed top of aebf547 spread 35 ps
-below its mean and 56 ps above), the top tap against the tiles, and each column's register chain. Both that stage
-and the tree stage also step up the driver of any clock net whose slowest edge at SS exceeds 80 ps, to meet the
-60 ps limit on clock pins at TT that sign-off holds the decoder's half gate to. A first try of the tree stage (commit 251aebd, on the tile's clock-tree views, in a working build) ran to its end: the slew repair, then placed after the levelling, sized up 33 drivers and left the tree stage's skew at 80.6 ps at SS (57.2 ps on bded7fb's tree stage), and 16 clock nets stayed over 80 ps at SS, the worst the top tap's own net `clock_top_10_clock` at 270.6 ps, which the late clock gates moved onto it load with long wires, and the fabric clock's port net at 147.5 ps. With the repair moved before the levelling (527ad07) the tree stage read 78.8 ps at SS and 52.9 ps at FF, so the order was not the cause; both tries used the tile's clock-tree views, not the final views behind the 57.2 ps, so the two figures are not yet comparable and the cause of the rise is not known. The global route stage has not run. The shared editing procedures moved to
-`flow/srf_engine/clock_edit.tcl`. A clean release build of d45d9eb (`make signoff` in a fresh clone with an empty `build/`) rebuilt the tile to GDS and gave **SIGNOFF PASS force_tile: 26 passed** (setup +3.0 ps at SS, hold +8.1 ps at FF, 15.05 mW, `record` within 2% of `runs/signoff.csv`); its top, on the tree stage of d45d9eb, had reached the clock tree when this was written.
-
-The RTL is frozen at commit 0bbc634: none of this pass's misses called for an RTL change. A later RTL change needs
+The RTL is frozen at commit 0bbc634: none of the misses above called for an RTL change. A later RTL change needs
 a reason from a report, a review or a failing test.
 
 ## Layout of the repository
