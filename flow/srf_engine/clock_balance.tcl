@@ -131,10 +131,15 @@ if {$difference > 0} {
     level "top tap" { dict create [$top_tap getName] [expr {-[tap_lead clock_balance]}] }
 }
 
-# each column's register chain against the tiles' mean
-proc chain_leads {} {
+# Each column's register chain against the tiles' mean, at both corners and both ways. A chain is a string of 13
+# or 14 INVx3 delay pairs, which scale between the corners otherwise than the tiles' own trees: on the global route
+# of the release build of a612dea, levelled at SS only and only by adding pairs, the chains' registers came up to
+# 55 ps after the tiles' mean at SS (1,055 ps, the latest of all compute registers) and up to 20 ps before it at FF.
+# One trial pair on every chain gives each its step at both corners; each then keeps the whole number of pairs,
+# more or fewer than before, that leaves the smaller of its two offsets' largest.
+proc chain_leads {corner} {
     global column_groups block
-    set tiles [lindex [dict get [clock_latencies core_clk ss] tiles] 1]
+    set tiles [lindex [dict get [clock_latencies core_clk $corner] tiles] 1]
     set found {}
     foreach column [lsort [lmap driver [dict keys $column_groups] {regexp -inline {^clock_column_[0-9]+} $driver}]] {
         set chain [$block findNet ${column}_registers_clock]
@@ -146,11 +151,54 @@ proc chain_leads {} {
             if {[regexp {^(SDFL|DFFL)} [[[$iterm getInst] getMaster] getName]]} { dict set ::falling_pins $name 1 }
             lappend pins $name
         }
-        dict set found ${column}_registers [expr {$tiles - [mean_arrival $pins]}]
+        dict set found ${column}_registers [expr {$tiles - [mean_arrival $pins $corner]}]
     }
     return $found
 }
-level "column register chains" chain_leads
+
+# the delay pair just ahead of a chain taken out, whether the tree stage or this stage added it
+proc unpair {name} {
+    global delay_prefix block
+    set saved $delay_prefix
+    set second [[[[[[$block findInst $name] findITerm A] getNet] getFirstOutput] getInst] getName]
+    if {![regexp {^(clock_(route_)?delay)_[0-9]+$} $second -> delay_prefix]} {
+        error "clock_balance: $name has no delay pair ahead of it"
+    }
+    undelay [list $name] A
+    set delay_prefix $saved
+}
+
+set slow [chain_leads ss]
+set fast [chain_leads ff]
+route_edit { delay_ahead [dict keys $slow] A 1 }
+set slow_after [chain_leads ss]
+set fast_after [chain_leads ff]
+set changes {}
+dict for {name lead} $slow {
+    set step_slow [expr {$lead - [dict get $slow_after $name]}]
+    set step_fast [expr {[dict get $fast $name] - [dict get $fast_after $name]}]
+    if {$step_slow <= 0 || $step_fast <= 0} { error "clock_balance: a delay pair ahead of $name changed nothing" }
+    set best ""
+    for {set pairs -8} {$pairs <= 8} {incr pairs} {
+        set worst [expr {max(abs($lead - $pairs * $step_slow), abs([dict get $fast $name] - $pairs * $step_fast))}]
+        if {$best eq "" || $worst < [lindex $best 1]} { set best [list $pairs $worst] }
+    }
+    lassign $best pairs worst
+    dict set changes $name $pairs
+    puts [format "clock_balance: %s %.1f ps early at ss and %.1f ps at ff, %+d delay pairs (%.1f and %.1f ps a pair)" \
+        $name $lead [dict get $fast $name] $pairs $step_slow $step_fast]
+}
+route_edit {
+    dict for {name pairs} $changes {
+        if {$pairs > 1} { delay_ahead [list $name] A [expr {$pairs - 1}] }
+        for {set index $pairs} {$index < 1} {incr index} { unpair $name }
+    }
+}
+set slow [chain_leads ss]
+set fast [chain_leads ff]
+dict for {name lead} $slow {
+    puts [format "clock_balance: %s now %.1f ps early at ss and %.1f ps at ff" $name $lead [dict get $fast $name]]
+}
 
 puts "clock_balance: after"
 report_clock_latencies core_clk
