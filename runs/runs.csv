@@ -38,3 +38,5 @@ srf_engine-tree-per-gate,srf_engine,cts,,,,,,,,"working run, tile clock-tree vie
 srf_engine-tree-grouped,srf_engine,cts,20.3,0.0,9.9,,,,,"working run, tile clock-tree views: chains grouped by clock net, one late-gate branch per unit; skew 54.3 ps SS / 59.6 ps FF; 1,149 hold buffers"
 srf_engine-tree-leaves,srf_engine,cts,6.2,0.0,10.0,,,,,"working run, tile clock-tree views: and 33 leaf buffers moved to their sinks; skew 49.6 ps SS / 57.0 ps FF; 1,183 hold buffers"
 srf_engine-grt-balance,srf_engine,route,21.6,0.0,9.2,0,,,,"working run, global route only, tile clock-tree views: first run of the clock balance on the routes (415 delay pairs); skew 56.2 ps SS / 72.4 ps FF; 590 hold buffers"
+srf_engine-grt-chains,srf_engine,route,21.6,0.0,9.2,0,,,,"working run, global route only, tile clock-tree views: column register chains levelled at both corners; skew 53.1 ps SS / 64.3 ps FF"
+srf_engine-grt-release-a612dea,srf_engine,route,-3.0,-6.6,9.8,0,,,,"release build, final tile views: tree skew 44.2 ps SS / 59.2 ps FF, 847 hold buffers; global route skew 74.8 ps SS / 59.3 ps FF after the balance (61.6 / 73.8 before it)"

@@ -82,3 +82,30 @@ length and 590 hold buffers. The balance levels at SS only: it took the skew at 
 skew at FF from 63.9 to 67.1 ps. Why FF moved the other way was not analysed; the INVx3 delay pairs, which may
 scale between the corners otherwise than the tree's buffers, are one suspect. Setup before the balance read
 -104.9 ps at SS (TNS -5.17 ns), which the repair closes.
+
+Column register chains at both corners
+--------------------------------------
+
+The release build's global route (final tile views, commit a612dea) read 61.6 ps of skew at SS before the balance
+and 78.8 ps after it (73.8 and 55.1 ps at FF). A latency listing of its database (a fresh global route and
+estimate, every compute register at both corners) showed the latest registers at SS all on the column register
+chains: the row feed's falling-edge registers on column 0's chain at 1,055 ps and the column reset registers at
+1,025 to 1,038 ps, against a mean of 998 ps, while at FF the same registers were among the earliest (675.5 ps on
+column 1). Each chain is 13 or 14 INVx3 delay pairs; the balance had levelled them at SS only and only by adding
+pairs, and the one pair that the column taps took then moved them later still.
+
+Commit 54e0672 sets each chain's pair count for both corners, either way. On the working build's database (tile
+clock-tree views), the same global route stage::
+
+    clock_balance: clock_column_3_registers -39.6 ps early at ss and -5.5 ps at ff, -2 delay pairs (16.8 and 9.2 ps a pair)
+    clock_balance: clock_column_3_registers now -5.6 ps early at ss and 13.5 ps at ff
+    clock core_clk ss skew 43.5 ps over every sink, tiles included        (55.3 ps before the change)
+    clock core_clk ff skew 67.6 ps over every sink, tiles included        (67.1 ps)
+    global route, after repair: ss setup 21.6 ps, tns 0.0 ps, hold 17.1 ps
+    global route, after repair: ff setup 192.7 ps, tns 0.0 ps, hold 9.2 ps
+    clock core_clk ss skew 53.1 ps over every sink, tiles included        (56.2 ps)
+    clock core_clk ff skew 64.3 ps over every sink, tiles included        (72.4 ps)
+
+At FF the falling-edge registers now come last (mean 681.3 ps against 655.0 ps for the rising ones, latest
+701.1 ps on the row feed's registers on top-tree leaves); the leaves are still levelled at SS only. The release
+build's detailed route started from the global route of a612dea, without this change.
