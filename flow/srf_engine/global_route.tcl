@@ -34,6 +34,34 @@ repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes -max_iterati
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
+
+# The tiles' scan inputs hold against the tile's view, whose chain heads need about 141 ps at FF, at the end of
+# long wires from the ports and from the next tile. The release build of a612dea left them at +9.8 ps at FF here
+# and read -16.5 ps on the routed wires (g_column[0].u_tile_south/scan_in[1] from scan_in[5]), which the ECO's
+# swaps could not mend. Each tile scan input under scan_in_hold_margin at FF gets BUFx2 stages at its pin, one
+# at a time, up to six.
+set scan_in_hold_margin 35.0
+set scan_in_hold_buffer BUFx2_ASAP7_75t_R
+set scan_in_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        for {set stage 0} {$stage < 6} {incr stage} {
+            set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
+            if {$path eq "" || [get_property $path slack] >= $scan_in_hold_margin} break
+            lassign [centre [$iterm getBBox]] x y
+            insert_buffer -buffer_cell $scan_in_hold_buffer -load_pins [get_pins $name] -location [list $x $y] \
+                -buffer_name scan_in_hold_[incr scan_in_buffers] -net_name scan_in_hold_net_$scan_in_buffers
+            estimate_parasitics -global_routing
+        }
+        if {$stage} {
+            set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
+            puts [format "global route: %d hold stages at %s, %.1f ps at ff" $stage $name [get_property $path slack]]
+        }
+    }
+}
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
