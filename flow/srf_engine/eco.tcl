@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 
 # ECO on the routed database: the extracted wires show the misses that the global-route estimate hid, and flop
 # threshold swaps, which keep every cell's footprint and pins, mend what they can. With no miss the routed
-# database passes through unchanged.
-set eco_hold_margin 3
+# database passes through unchanged. The hold margin covers the gap between this extraction and sign-off's: on the
+# layout of a612dea the flow read +3.4 ps at FF from fabric_data[94] into the fabric FIFO, where sign-off read
+# -1.3 ps.
+set eco_hold_margin 8
 define_process_corner -ext_model_index 0 X
 proc extract_routed {title} {
     global build platform
