@@ -24,56 +24,60 @@ are recorded in `runs/` (`runs/runs.csv` is the table).
 faults). Its final report: setup +3.0 ps at SS, hold +8.1 ps at FF, 7,091.4 um2 of cells, 58.5% utilization,
 SLVT 2.5% of 50,624 cells, the same figures as the earlier release builds of 360a681 and d45d9eb.
 
-**srf_engine, last routed layout.** The release build of commit aebf547 (the tile of 360a681, the tree of
-inverter pairs, `runs/srf_engine-tree-pairs.rst`) is the latest top that reached GDS and `signoff`: routed in
-3 h 15 min on 12 threads with 0 violations, ECO, fill, extraction and GDS done; final report setup +43.9 ps at SS,
-hold -1.5 ps at FF, 169,030 um2 of cells. Its `signoff` run:
+**srf_engine, last routed layout.** The release build of commit a612dea (`runs/srf_engine-final-a612dea.rst`) is the
+latest top that reached GDS and `signoff`: routed in 1 h 05 min on 12 threads with 0 violations after six passes,
+ECO, fill, extraction and GDS done; final report setup +39.6 ps at SS, hold -16.5 ps at FF on the west tiles' scan
+inputs, 53,410 cells outside the tiles (SLVT 23.0%). Its `signoff` run:
 
-| check | result on the layout of aebf547 |
+| check | result on the layout of a612dea |
 |---|---|
-| size, design, bench, structure, equiv, coverage, crossings, placement, gatesim, rtl, mutants, parasitics, corners, grid, power, constrained, exceptions, sdc, ir, macros | pass |
-| electrical, lvs | every item passed; the verdict read fail only because that commit's pending list still held their rows, since removed |
-| slack | open: hold -0.7 ps at FF on two walk-queue endpoints behind a clock gate that the tree moved onto the top tap |
-| clocks | fail: clock slew at TT 104.4 ps against 60 ps on 47 register clock pins behind the decoder's half gate |
+| size, design, bench, structure, equiv, coverage, crossings, placement, gatesim, rtl, mutants, lvs, grid, power, electrical, parasitics, corners, macros, ir, constrained, sdc | pass |
+| clocks | every item passes (the clock slew miss of aebf547 is gone); fails only on its pending row, now removed |
+| slack | open: hold at FF -14.1 ps from `scan_in[5]` into `g_column[0].u_tile_south`, -6.0 and -1.3 ps on two more west-tile scan inputs, -1.3 and -0.6 ps from `fabric_data[94]`; -1.5 ps at SS on the first |
 | antenna | not applicable (the kit has no antenna rules) |
-| drc, routing, levels, record | had not reported when that build's session ended |
+| drc, routing, levels, record, exceptions | running when this was written |
 
-The project's checks on that layout (`make checks`): scan shift through every chain, SLVT share (tile 2.5%, top
-19.3% of 63,581 cells), tile utilization (58.9%) and channels (9.976 um widest) pass; flat timing fails on the
-same -0.7 ps hold at FF (setup +1.2 ps at SS, every tile-to-tile hop passes); clock skew fails at 102.1 ps at SS
-(80.3 ps at FF) against 100 ps, the columns 40 ps apart on the routed wires against 11.7 ps at the tree stage.
+The project's checks on that layout (`make -k -j 2 checks checks-bad`, every bad input failing as it must): clock
+skew **passes** for the first time, 93.3 ps at SS and 69.3 ps at FF over all 97,154 compute registers, tiles
+included (102.1 and 80.3 ps on the layout of aebf547); scan shift through all 12 chains (98,298 flops), SLVT share
+(tile 2.5%, top 23.0%), tile utilization (58.9%) and channels (9.976 um widest) pass; flat timing fails on hold at
+FF, -9.6 ps in func and -5.9 ps in shift at the tile chain head behind `scan_in[5]`, the path of the slack miss
+(setup +3.7 ps and hold +1.0 ps at SS; every tile-to-tile hop passes).
 
-**srf_engine, this pass.** Four changes to the top's flow answer those misses; none of them has yet reached a
-routed database (`runs/srf_engine-tree-grouped.rst`, working runs on the tile's clock-tree views):
+The earlier layout of aebf547 had passed the same checks but for clocks (slew at TT 104.4 ps on 47 pins behind the
+decoder's half gate), slack (hold -0.7 ps at FF) and the flat skew (102.1 ps at SS); its drc, routing, levels and
+record never reported (`runs/srf_engine-tree-pairs.rst`).
+
+**srf_engine, this pass.** The changes behind the layout of a612dea (`runs/srf_engine-tree-grouped.rst`):
 
 - The top's scan chains are stitched again with the flops of one clock net together (`flow/srf_engine/scan_stitch.tcl`).
   Stitched by location alone, neighbouring flops of the bit-sliced FIFOs and queues sat behind different clock
   gates, and the hold repair after the tree met 8,228 hold misses, nearly all on scan inputs, and stopped at its
-  buffer limit (12,572). Grouped, it needs 1,149 to 1,183 buffers.
+  buffer limit (12,572). Grouped, it needed 847 buffers in the release build, and detailed routing took 1 h 05 min
+  instead of 3 h 15 min.
 - Late clock gates hang on one inverter-pair branch for each unit from the top tap, no longer on the top tap's own
-  net, which their long wires had slowed to 270.6 ps at SS (the likely cause of the `clocks` miss).
+  net, which their long wires had slowed to 270.6 ps at SS.
 - The tree builder's leaf buffers move to the centre of their registers: the leaf behind the decoder's half gate
   had stood 60 um from its 13 registers (96 to 114 ps at SS).
 - The global route stage levels the compute clock again on the routes (`flow/srf_engine/clock_balance.tcl`).
 
-Tree stage with all four: skew 49.6 ps at SS and 57.0 ps at FF, tiles included (57.2 and 58.3 ps in the build of
-aebf547, on the final tile views), setup +6.2 ps at SS and hold +10.0 ps at FF after the repair. Global route:
-no overflow, setup +21.6 ps at SS, hold +9.2 ps at FF, skew 56.2 ps at SS and 72.4 ps at FF; the balance levels at
-SS only and raised the skew at FF from 63.9 to 67.1 ps (cause not analysed).
-
-**Release build in progress.** A clean release build (`make signoff`, empty `build/`) started this session at
-c9c9629 and took the later commits of the session before each top stage ran; its top was in global routing at
-commit a612dea when this was written, with detailed routing (about 3 h 15 min) and the top's `signoff` still
-ahead. No routed or sign-off figure of the top comes from it yet.
+**Next layout, not yet routed.** Three later commits answer the misses of a612dea: the column register chains are
+levelled at both corners and both ways at the global route (54e0672; they were the latest registers at SS), the
+tiles' scan inputs get hold stages up to a 35 ps margin at FF at the global route (8873b44), and the ECO's swaps
+keep an 8 ps hold margin (b9161f8). A working global route with all three on the same placement and tree (the
+release build's folder, copied): skew 41.4 ps at SS and 65.2 ps at FF, setup +0.8 ps at SS and hold +9.8 ps at FF
+after the repair, every west-tile scan input at +35.7 to +47.6 ps at FF after one or two BUFx2 stages. Its detailed
+route, run beside the sign-off on 6 threads, was stopped by the kernel for lack of memory (25 GB beside the
+sign-off's 15 GB on a 47 GB machine), so no routed figure of it exists.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +43.9 ps routed, +1.2 ps flat | tile: release build of c9c9629; top: release build of aebf547, sign-off and `make checks` |
-| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top -0.7 ps at FF in sign-off and flat | same |
+| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +39.6 ps routed, +3.7 ps flat | tile: release build of c9c9629; top: release build of a612dea, final report and `make checks` |
+| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top -14.1 ps at FF in sign-off, -9.6 ps flat, on the west tiles' scan inputs | same, and sign-off |
 | fabric ports | 500 ps in, 560 ps out on fab_clk, from the mean arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | `make ci` (ci-early) |
-| clock skew | at most 100 ps, tiles included | 102.1 ps at SS, 80.3 ps at FF (flat, every compute register) | `make checks`, release build of aebf547 |
-| SLVT share | at most 32% of cells at each level | tile 2.5%, top 19.3% | `make checks`, release build of aebf547 |
-| tile utilization | 60% | 58.5% (final report), 58.9% by the project's check | release builds of c9c9629 and aebf547 |
+| clock skew | at most 100 ps, tiles included | 93.3 ps at SS, 69.3 ps at FF (flat, every compute register) | `make checks`, release build of a612dea |
+| SLVT share | at most 32% of cells at each level | tile 2.5%, top 23.0% | `make checks`, release build of a612dea |
+| tile utilization | 60% | 58.5% (final report), 58.9% by the project's check | release build of a612dea (tile started at c9c9629) |
 | channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks` |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release builds |
 | static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% from the bump points | sign-off of each level |
@@ -81,7 +85,7 @@ ahead. No routed or sign-off figure of the top comes from it yet.
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle in the bench; every hop passes in flat timing | `force_tile_tb +test=hop`, `make checks` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
-| size | about 466,000 placed cells | tile 50,624 cells; top 63,581 cells outside the tiles; 12 tiles, chosen as nearest | final reports, `make checks` |
+| size | about 466,000 placed cells | tile 50,624 cells; top 53,410 cells outside the tiles; 12 tiles, chosen as nearest | `make checks`, release build of a612dea |
 | function | bit-exact against the model | both benches pass, and on both final netlists (gatesim) | sign-off |
 | scan | every flop in a chain, chains shift | every chain shifts on the routed netlists | `make checks` |
 | reset | no control output unknown after reset | none, at both levels, in a four-state simulation | `make checks-ci` |
