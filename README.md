@@ -8,9 +8,9 @@ interaction per cycle with exact 48-bit fixed-point accumulation, so results are
 model in any order. Trees, particles, groups and configuration arrive as packets on a 128-bit fabric port at
 800 MHz, and forces leave on a 128-bit result port.
 
-![srf_engine routed (release build of aebf547): the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
+![srf_engine routed (release build of a612dea): the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
 
-![force_tile routed: the bus band and edge pins in the upper part, the interaction pipeline below](runs/img/force_tile-final.png)
+![force_tile routed (release build of 360a681): the bus band and edge pins in the upper part, the interaction pipeline below](runs/img/force_tile-final.png)
 
 ## Status
 
