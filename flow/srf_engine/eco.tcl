@@ -11,13 +11,10 @@ set block [ord::get_db_block]
 # layout of a612dea the flow read +3.4 ps at FF from fabric_data[94] into the fabric FIFO, where sign-off read
 # -1.3 ps.
 set eco_hold_margin 8
-define_process_corner -ext_model_index 0 X
-proc extract_routed {title} {
-    global build platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/5_2_eco.spef
-    file delete srf_engine.totCap
-    foreach corner {ss ff} { read_spef -corner $corner $build/5_2_eco.spef }
+# the routed wires' parasitics, extracted in a session of their own (extract.tcl), which keeps the router's patches
+proc read_routed {title} {
+    global build
+    foreach corner {ss ff} { read_spef -corner $corner $build/5_route.spef }
     report_corners $title
 }
 proc misses {} {
@@ -29,7 +26,7 @@ proc misses {} {
     }
     return $found
 }
-extract_routed "eco, routed"
+read_routed "eco, routed"
 
 # The swaps need no new wires: the launching flop of a hold miss at FF takes the RVT cell of its
 # footprint where setup at SS keeps 3 ps, and that of a setup miss at SS the SLVT cell where hold at FF keeps the
