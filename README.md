@@ -35,7 +35,19 @@ inputs, 53,410 cells outside the tiles (SLVT 23.0%). Its `signoff` run:
 | clocks | every item passes (the clock slew miss of aebf547 is gone); fails only on its pending row, now removed |
 | slack | open: hold at FF -14.1 ps from `scan_in[5]` into `g_column[0].u_tile_south`, -6.0 and -1.3 ps on two more west-tile scan inputs, -1.3 and -0.6 ps from `fabric_data[94]`; -1.5 ps at SS on the first |
 | antenna | not applicable (the kit has no antenna rules) |
-| drc, routing, levels, record, exceptions | running when this was written |
+| exceptions | pass (23 exceptions, each with its reason) |
+| levels | the tile's sign-off passes in the same build; fails only on its pending row, now removed |
+| drc | open: V1.M2.EN.2 36,337, M3.S.6 2,621, M2.S.6 381 and V1.S.3 8 markers in the 484 windows drawn |
+| routing | open: 29,085 M2 and 2,305 M3 minimum-area markers, 4,085 corner-spacing markers on M2 to M5, a few end-of-line markers |
+| record | open: `runs/signoff.csv` has no row for the top yet |
+
+Verdict: SIGNOFF FAIL srf_engine (23 passed; failed: clocks, levels, only on their stale pending rows; open:
+routing, drc, slack, record). Power 235.7 mW at TT on the workload, IR drop 0.95% (VDD) and 0.82% (VSS), 574,778
+cells over all levels. The drc and routing markers come from the ECO stage, which extracted the routed wires in the
+session that then wrote its database: `extract_parasitics` drops the router's patch wires, and the database kept
+10 of the routed database's 80,504 patch rectangles. Commit 32c6109 extracts in a session of its own (the ECO's
+output on the same routed database then keeps all 80,504); whether the corner-spacing markers go with the patches is
+not yet known.
 
 The project's checks on that layout (`make -k -j 2 checks checks-bad`, every bad input failing as it must): clock
 skew **passes** for the first time, 93.3 ps at SS and 69.3 ps at FF over all 97,154 compute registers, tiles
