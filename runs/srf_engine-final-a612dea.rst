@@ -68,3 +68,29 @@ The project's checks
 
 The flat skew passes for the first time (102.1 ps at SS on the layout of aebf547). The flat hold miss is the same
 scan path as the ECO's, seen through the tile's netlist.
+
+Sign-off
+--------
+
+``signoff run signoff/srf_engine.toml -j 8`` on this layout, 67 minutes, at the pending list of a612dea::
+
+    OPEN  slack        30 of 36 items passed, 2661 s
+    FAIL  clocks       13 of 14 items passed, 3595 s
+            fail pending/*: nothing fails under the pending row srf_engine:clocks: remove the row
+    OPEN  drc          3 of 7 items passed, 4035 s
+            fail rule/M2.S.6: 381 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+            fail rule/M3.S.6: 2621 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+            fail rule/V1.M2.EN.2: 36337 of 'enclosure of V1 by M2 on one side : 5nm'
+            fail rule/V1.S.3: 8 of 'Min. corner-to-corner spacing between two V1 instances ...'
+    OPEN  routing      5 of 20 items passed, 4645 s
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row srf_engine:levels: remove the row
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL srf_engine (not signed off): 23 passed; failed: clocks, levels; open: routing, drc, slack, record
+
+The slack misses are the hold paths above at FF (-14.1, -6.0 and -1.3 ps from the scan ports into the west tiles)
+and two from ``fabric_data[94]`` (-1.3 and -0.6 ps), which the flow had read at +3.4 ps. The routing check's note
+named the cause of the drc and routing markers: the ECO stage extracted in the session that wrote its database.
+The DEF of this layout holds 10 patch rectangles against 80,504 in the routed database; the ECO rerun on the same
+routed database after 32c6109, with the extraction in a step of its own, keeps all 80,504.
