@@ -73,14 +73,16 @@ record never reported (`runs/srf_engine-tree-pairs.rst`).
   had stood 60 um from its 13 registers (96 to 114 ps at SS).
 - The global route stage levels the compute clock again on the routes (`flow/srf_engine/clock_balance.tcl`).
 
-**Next layout, not yet routed.** Three later commits answer the misses of a612dea: the column register chains are
-levelled at both corners and both ways at the global route (54e0672; they were the latest registers at SS), the
-tiles' scan inputs get hold stages up to a 35 ps margin at FF at the global route (8873b44), and the ECO's swaps
-keep an 8 ps hold margin (b9161f8). A working global route with all three on the same placement and tree (the
-release build's folder, copied): skew 41.4 ps at SS and 65.2 ps at FF, setup +0.8 ps at SS and hold +9.8 ps at FF
-after the repair, every west-tile scan input at +35.7 to +47.6 ps at FF after one or two BUFx2 stages. Its detailed
-route, run beside the sign-off on 6 threads, was stopped by the kernel for lack of memory (25 GB beside the
-sign-off's 15 GB on a 47 GB machine), so no routed figure of it exists.
+**Next layout, not yet signed off.** Four later commits answer the misses of a612dea: the column register chains
+are levelled at both corners and both ways at the global route (54e0672; they were the latest registers at SS),
+the tiles' scan inputs get hold stages up to a 35 ps margin at FF at the global route (8873b44), the ECO's swaps
+keep an 8 ps hold margin (b9161f8), and the routed wires are extracted in a step of their own so that the ECO's
+database keeps the router's patches (32c6109). A continuation of the release build in a copy of its folder, with
+the placement and tree unchanged, ran the global route of 8873b44: skew 41.4 ps at SS and 65.2 ps at FF, setup
++0.8 ps at SS and hold +9.8 ps at FF after the repair, every west-tile scan input at +35.7 to +47.6 ps at FF after
+one or two BUFx2 stages. A first detailed route of it, on 6 threads beside the sign-off, was stopped by the kernel
+for lack of memory (25 GB beside the sign-off's 15 GB on a 47 GB machine); the second, on the usual 12 threads
+after the sign-off had ended, was in its fourth pass when this was written, so no routed figure of it exists yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
