@@ -105,8 +105,8 @@ srf_engine-global-route: srf_engine-cts
 
 srf_engine-route: srf_engine-global-route
 	$(call srf_engine_step,5_route.odb,flow/srf_engine/detail_route.tcl,$(srf_engine_build)/5_1_global_route.odb $(srf_engine_late),$(srf_engine_route_threads))
-	$(call srf_engine_step,5_route.spef,flow/srf_engine/extract.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_late),$(srf_engine_route_threads))
-	$(call srf_engine_step,5_2_eco.odb,flow/srf_engine/eco.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_build)/5_route.spef flow/common/flop_swap.tcl $(srf_engine_late),$(srf_engine_route_threads))
+	$(call srf_engine_step,5_route_rc.spef,flow/srf_engine/extract.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_late),$(srf_engine_route_threads))
+	$(call srf_engine_step,5_2_eco.odb,flow/srf_engine/eco.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_build)/5_route_rc.spef flow/common/flop_swap.tcl $(srf_engine_late),$(srf_engine_route_threads))
 
 srf_engine-final: srf_engine-route
 	$(call srf_engine_step,6_final.spef,flow/srf_engine/final.tcl,$(srf_engine_build)/5_2_eco.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))

@@ -14,7 +14,7 @@ set eco_hold_margin 8
 # the routed wires' parasitics, extracted in a session of their own (extract.tcl), which keeps the router's patches
 proc read_routed {title} {
     global build
-    foreach corner {ss ff} { read_spef -corner $corner $build/5_route.spef }
+    foreach corner {ss ff} { read_spef -corner $corner $build/5_route_rc.spef }
     report_corners $title
 }
 proc misses {} {

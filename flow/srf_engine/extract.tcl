@@ -7,5 +7,5 @@ source flow/srf_engine/corners.tcl
 read_corners 5_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+write_spef $build/5_route_rc.spef
 file delete srf_engine.totCap
