@@ -41,3 +41,4 @@ srf_engine-grt-balance,srf_engine,route,21.6,0.0,9.2,0,,,,"working run, global r
 srf_engine-grt-chains,srf_engine,route,21.6,0.0,9.2,0,,,,"working run, global route only, tile clock-tree views: column register chains levelled at both corners; skew 53.1 ps SS / 64.3 ps FF"
 srf_engine-grt-release-a612dea,srf_engine,route,-3.0,-6.6,9.8,0,,,,"release build, final tile views: tree skew 44.2 ps SS / 59.2 ps FF, 847 hold buffers; global route skew 74.8 ps SS / 59.3 ps FF after the balance (61.6 / 73.8 before it)"
 srf_engine-final-a612dea,srf_engine,final,39.6,0.0,-16.5,0,0,,53410,"release build of a612dea: detailed route 0 violations after 6 passes (1 h 05 min, 12 threads); 847 hold buffers after the tree; flat skew 93.3 ps SS / 69.3 ps FF PASS; sign-off slack hold -14.1 ps FF on west-tile scan inputs, clocks pass"
+srf_engine-final-32c6109,srf_engine,final,42.9,0.0,1.9,0,,,53402,"release build of a612dea continued at 32c6109 (global route of 8873b44): routed on 12 threads in 3,967 s; patches kept; flat skew 79.3 ps SS / 78.2 ps FF; flat hold -0.4 ps FF; sign-off slack passes every item"

@@ -8,13 +8,13 @@ interaction per cycle with exact 48-bit fixed-point accumulation, so results are
 model in any order. Trees, particles, groups and configuration arrive as packets on a 128-bit fabric port at
 800 MHz, and forces leave on a 128-bit result port.
 
-![srf_engine routed (release build of a612dea): the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
+![srf_engine routed (release build continued at 32c6109): the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
 
 ![force_tile routed (release build of 360a681): the bus band and edge pins in the upper part, the interaction pipeline below](runs/img/force_tile-final.png)
 
 ## Status
 
-**force_tile is signed off; srf_engine is not.** `signoff` is the project's sign-off, and only its SIGNOFF PASS
+**force_tile is signed off; srf_engine is not yet.** `signoff` is the project's sign-off, and only its SIGNOFF PASS
 counts. Open items stand in `signoff/pending` with their figures and causes. Working runs that decided something
 are recorded in `runs/` (`runs/runs.csv` is the table).
 
@@ -24,82 +24,70 @@ are recorded in `runs/` (`runs/runs.csv` is the table).
 faults). Its final report: setup +3.0 ps at SS, hold +8.1 ps at FF, 7,091.4 um2 of cells, 58.5% utilization,
 SLVT 2.5% of 50,624 cells, the same figures as the earlier release builds of 360a681 and d45d9eb.
 
-**srf_engine, last routed layout.** The release build of commit a612dea (`runs/srf_engine-final-a612dea.rst`) is the
-latest top that reached GDS and `signoff`: routed in 1 h 05 min on 12 threads with 0 violations after six passes,
-ECO, fill, extraction and GDS done; final report setup +39.6 ps at SS, hold -16.5 ps at FF on the west tiles' scan
-inputs, 53,410 cells outside the tiles (SLVT 23.0%). Its `signoff` run:
+**srf_engine, last routed layout.** The release build of a612dea, continued in a copy of its build folder at
+commit 32c6109 (`runs/srf_engine-final-32c6109.rst`): the placement and tree of the release build, the global route
+of 8873b44, detailed routing on 12 threads (3,967 s), the ECO and final stages of 32c6109; the inputs of
+these stages equal those of 7d819ce but for one file name. Final report: setup +42.9 ps at SS, hold +1.9 ps at FF, skew 43.7 ps at SS
+and 76.1 ps at FF by the tree's measure, 53,402 cells outside the tiles (SLVT 23.0%).
 
-| check | result on the layout of a612dea |
-|---|---|
-| size, design, bench, structure, equiv, coverage, crossings, placement, gatesim, rtl, mutants, lvs, grid, power, electrical, parasitics, corners, macros, ir, constrained, sdc | pass |
-| clocks | every item passes (the clock slew miss of aebf547 is gone); fails only on its pending row, now removed |
-| slack | open: hold at FF -14.1 ps from `scan_in[5]` into `g_column[0].u_tile_south`, -6.0 and -1.3 ps on two more west-tile scan inputs, -1.3 and -0.6 ps from `fabric_data[94]`; -1.5 ps at SS on the first |
-| antenna | not applicable (the kit has no antenna rules) |
-| exceptions | pass (23 exceptions, each with its reason) |
-| levels | the tile's sign-off passes in the same build; fails only on its pending row, now removed |
-| drc | open: V1.M2.EN.2 36,337, M3.S.6 2,621, M2.S.6 381 and V1.S.3 8 markers in the 484 windows drawn |
-| routing | open: 29,085 M2 and 2,305 M3 minimum-area markers, 4,085 corner-spacing markers on M2 to M5, a few end-of-line markers |
-| record | open: `runs/signoff.csv` has no row for the top yet |
+Its `signoff` run (`signoff run signoff/srf_engine.toml -j 8 --record`, 70 minutes): **every item of every check
+passed**, 25 checks outright; slack, routing, drc and record were marked failed only because the pending list of
+that commit still held their rows, under which nothing failed (verdict SIGNOFF FAIL, "remove the row"). The rows
+are now removed and the top's figures are recorded in `runs/signoff.csv` (setup +42.9 ps, hold +1.8 ps, 235.7 mW at
+TT on the workload). **No sign-off run with the new pending list has been made, so the top is not signed off**; the
+next such run on this layout is expected to read SIGNOFF PASS, which only that run can show.
 
-Verdict: SIGNOFF FAIL srf_engine (23 passed; failed: clocks, levels, only on their stale pending rows; open:
-routing, drc, slack, record). Power 235.7 mW at TT on the workload, IR drop 0.95% (VDD) and 0.82% (VSS), 574,778
-cells over all levels. The drc and routing markers come from the ECO stage, which extracted the routed wires in the
-session that then wrote its database: `extract_parasitics` drops the router's patch wires, and the database kept
-10 of the routed database's 80,504 patch rectangles. Commit 32c6109 extracts in a session of its own (the ECO's
-output on the same routed database then keeps all 80,504); whether the corner-spacing markers go with the patches is
-not yet known.
+The project's checks on this layout (`make -k -j 2 checks checks-bad`, every bad input failing as it must): clock
+skew passes, 79.3 ps at SS and 78.2 ps at FF over all 97,154 compute registers, tiles included; scan shift through
+all 12 chains (98,298 flops), SLVT share (tile 2.5%, top 23.0%), tile utilization (58.9%) and channels (9.976 um
+widest) pass; flat timing fails on one scan input at FF, -0.4 ps at `u_row_feed/north_bus[64]` in both modes,
+which sign-off, timing the tiles by their views, does not see (setup +3.5 ps at SS; every hop passes, the worst hold
+hop +12.3 ps at FF). That miss is the one row left in `signoff/pending`.
 
-The project's checks on that layout (`make -k -j 2 checks checks-bad`, every bad input failing as it must): clock
-skew **passes** for the first time, 93.3 ps at SS and 69.3 ps at FF over all 97,154 compute registers, tiles
-included (102.1 and 80.3 ps on the layout of aebf547); scan shift through all 12 chains (98,298 flops), SLVT share
-(tile 2.5%, top 23.0%), tile utilization (58.9%) and channels (9.976 um widest) pass; flat timing fails on hold at
-FF, -9.6 ps in func and -5.9 ps in shift at the tile chain head behind `scan_in[5]`, the path of the slack miss
-(setup +3.7 ps and hold +1.0 ps at SS; every tile-to-tile hop passes).
+**The layout before it (release build of a612dea,** `runs/srf_engine-final-a612dea.rst`**).** Its sign-off passed 23
+checks; slack was open on hold at FF (-14.1 ps from `scan_in[5]` into the west tile), and drc and routing were open
+with 36,337 V1 enclosure and 29,085 M2 minimum-area markers: its ECO stage extracted the routed wires in the session
+that then wrote its database, and `extract_parasitics` drops the router's patches (10 of 80,504 were left). Its flat
+skew, 93.3 ps at SS, was the first to pass (102.1 ps on the layout of aebf547).
 
-The earlier layout of aebf547 had passed the same checks but for clocks (slew at TT 104.4 ps on 47 pins behind the
-decoder's half gate), slack (hold -0.7 ps at FF) and the flat skew (102.1 ps at SS); its drc, routing, levels and
-record never reported (`runs/srf_engine-tree-pairs.rst`).
-
-**srf_engine, this pass.** The changes behind the layout of a612dea (`runs/srf_engine-tree-grouped.rst`):
+**srf_engine, this pass.** The changes behind these layouts (`runs/srf_engine-tree-grouped.rst`):
 
 - The top's scan chains are stitched again with the flops of one clock net together (`flow/srf_engine/scan_stitch.tcl`).
   Stitched by location alone, neighbouring flops of the bit-sliced FIFOs and queues sat behind different clock
   gates, and the hold repair after the tree met 8,228 hold misses, nearly all on scan inputs, and stopped at its
-  buffer limit (12,572). Grouped, it needed 847 buffers in the release build, and detailed routing took 1 h 05 min
-  instead of 3 h 15 min.
+  buffer limit (12,572). Grouped, it needed 847 buffers in the release build, and detailed routing took about
+  1 h 05 min instead of 3 h 15 min.
 - Late clock gates hang on one inverter-pair branch for each unit from the top tap, no longer on the top tap's own
-  net, which their long wires had slowed to 270.6 ps at SS.
-- The tree builder's leaf buffers move to the centre of their registers: the leaf behind the decoder's half gate
-  had stood 60 um from its 13 registers (96 to 114 ps at SS).
-- The global route stage levels the compute clock again on the routes (`flow/srf_engine/clock_balance.tcl`).
+  net, which their long wires had slowed to 270.6 ps at SS (sign-off's clock slew miss of aebf547 is gone).
+- The tree builder's leaf buffers move to the centre of their registers.
+- The global route stage levels the compute clock again on the routes (`flow/srf_engine/clock_balance.tcl`), the
+  column register chains at both corners and both ways (54e0672).
+- The tiles' scan inputs get hold stages up to a 35 ps margin at FF at the global route (8873b44); the ECO's swaps
+  keep an 8 ps hold margin (b9161f8).
+- The routed wires are extracted in a step of their own, so that the ECO's database keeps the router's patches
+  (32c6109).
 
-**Next layout, not yet signed off.** Four later commits answer the misses of a612dea: the column register chains
-are levelled at both corners and both ways at the global route (54e0672; they were the latest registers at SS),
-the tiles' scan inputs get hold stages up to a 35 ps margin at FF at the global route (8873b44), the ECO's swaps
-keep an 8 ps hold margin (b9161f8), and the routed wires are extracted in a step of their own so that the ECO's
-database keeps the router's patches (32c6109). A continuation of the release build in a copy of its folder, with
-the placement and tree unchanged, ran the global route of 8873b44: skew 41.4 ps at SS and 65.2 ps at FF, setup
-+0.8 ps at SS and hold +9.8 ps at FF after the repair, every west-tile scan input at +35.7 to +47.6 ps at FF after
-one or two BUFx2 stages. A first detailed route of it, on 6 threads beside the sign-off, was stopped by the kernel
-for lack of memory (25 GB beside the sign-off's 15 GB on a 47 GB machine); the second, on the usual 12 threads
-after the sign-off had ended, was in its fourth pass when this was written, so no routed figure of it exists yet.
+None of these layouts was built from an empty folder in one `make signoff`: the layout of 32c6109 reuses the
+release build's placement and tree, whose stages the later commits do not change. From an empty folder the whole
+`make signoff` now takes about 5 hours on this machine (tile 50 minutes, top about 2 h 45 min, the top's sign-off
+70 minutes), by the stage times of these builds.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +39.6 ps routed, +3.7 ps flat | tile: release build of c9c9629; top: release build of a612dea, final report and `make checks` |
-| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top -14.1 ps at FF in sign-off, -9.6 ps flat, on the west tiles' scan inputs | same, and sign-off |
+| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +42.9 ps routed and in sign-off, +3.5 ps flat | tile: release build of c9c9629; top: layout of 32c6109, sign-off and `make checks` |
+| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top +1.8 ps at FF in sign-off, -0.4 ps flat (one scan input) | same |
 | fabric ports | 500 ps in, 560 ps out on fab_clk, from the mean arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | `make ci` (ci-early) |
-| clock skew | at most 100 ps, tiles included | 93.3 ps at SS, 69.3 ps at FF (flat, every compute register) | `make checks`, release build of a612dea |
-| SLVT share | at most 32% of cells at each level | tile 2.5%, top 23.0% | `make checks`, release build of a612dea |
+| clock skew | at most 100 ps, tiles included | 79.3 ps at SS, 78.2 ps at FF (flat, every compute register) | `make checks`, layout of 32c6109 |
+| SLVT share | at most 32% of cells at each level | tile 2.5%, top 23.0% | `make checks`, layout of 32c6109 |
 | tile utilization | 60% | 58.5% (final report), 58.9% by the project's check | release build of a612dea (tile started at c9c9629) |
 | channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks` |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release builds |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% from the bump points | sign-off of each level |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% (VDD) from the bump points | sign-off of each level (top: layout of a612dea) |
 | tile power | no limit | 15.05 mW at TT (sign-off) | sign-off of `force_tile` |
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle in the bench; every hop passes in flat timing | `force_tile_tb +test=hop`, `make checks` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
-| size | about 466,000 placed cells | tile 50,624 cells; top 53,410 cells outside the tiles; 12 tiles, chosen as nearest | `make checks`, release build of a612dea |
+| size | about 466,000 placed cells | tile 50,624 cells; top 53,402 cells outside the tiles; 574,778 over all levels in sign-off; 12 tiles, chosen as nearest | `make checks` and sign-off, layout of 32c6109 |
 | function | bit-exact against the model | both benches pass, and on both final netlists (gatesim) | sign-off |
 | scan | every flop in a chain, chains shift | every chain shifts on the routed netlists | `make checks` |
 | reset | no control output unknown after reset | none, at both levels, in a four-state simulation | `make checks-ci` |
