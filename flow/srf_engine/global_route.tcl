@@ -35,32 +35,60 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 
+# BUFx2 stages at a pin's location, one at a time until its FF hold slack reaches the margin, up to six; the
+# stages are reported with the slack they leave.
+set hold_stage_buffer BUFx2_ASAP7_75t_R
+set hold_stages 0
+proc hold_stages {name location margin} {
+    global hold_stage_buffer hold_stages
+    for {set stage 0} {$stage < 6} {incr stage} {
+        set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
+        if {$path eq "" || [get_property $path slack] >= $margin} break
+        insert_buffer -buffer_cell $hold_stage_buffer -load_pins [get_pins $name] -location $location \
+            -buffer_name scan_hold_[incr hold_stages] -net_name scan_hold_net_$hold_stages
+        estimate_parasitics -global_routing
+    }
+    if {$stage} {
+        set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
+        puts [format "global route: %d hold stages at %s, %.1f ps at ff" $stage $name [get_property $path slack]]
+    }
+}
+
 # The tiles' scan inputs hold against the tile's view, whose chain heads need about 141 ps at FF, at the end of
 # long wires from the ports and from the next tile. The release build of a612dea left them at +9.8 ps at FF here
 # and read -16.5 ps on the routed wires (g_column[0].u_tile_south/scan_in[1] from scan_in[5]), which the ECO's
-# swaps could not mend. Each tile scan input under scan_in_hold_margin at FF gets BUFx2 stages at its pin, one
-# at a time, up to six.
-set scan_in_hold_margin 35.0
-set scan_in_hold_buffer BUFx2_ASAP7_75t_R
-set scan_in_buffers 0
+# swaps could not mend. Each tile scan input under 35 ps at FF gets stages at its pin.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} continue
     foreach iterm [$inst getITerms] {
         if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        for {set stage 0} {$stage < 6} {incr stage} {
-            set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
-            if {$path eq "" || [get_property $path slack] >= $scan_in_hold_margin} break
-            lassign [centre [$iterm getBBox]] x y
-            insert_buffer -buffer_cell $scan_in_hold_buffer -load_pins [get_pins $name] -location [list $x $y] \
-                -buffer_name scan_in_hold_[incr scan_in_buffers] -net_name scan_in_hold_net_$scan_in_buffers
-            estimate_parasitics -global_routing
-        }
-        if {$stage} {
-            set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
-            puts [format "global route: %d hold stages at %s, %.1f ps at ff" $stage $name [get_property $path slack]]
-        }
+        hold_stages "[$inst getName]/[[$iterm getMTerm] getName]" [centre [$iterm getBBox]] 35.0
     }
+}
+
+# A scan hop from a register on a column's branch into one on the top's register tree has far more time from its
+# launching register's output to its capturing register's hold requirement than other scan hops: on the routed
+# layout of 32c6109, 84 to 92 ps at FF for the four such hops, against at most 60 ps for every other register scan
+# hop under 30 ps of hold. Routing moved these hops by up to 8 ps: that layout left u_row_feed/north_bus[64] from
+# north_bus[81] at +1.9 ps at FF in the ECO and -0.4 ps in flat timing, and the three others under 9 ps. Each
+# register scan input under 25 ps of hold at FF with over 70 ps of that time gets stages at its pin (on the global
+# route of 8873b44 with placement estimates: those four and two source FIFO hops). The time is taken as the slack
+# plus the data path's delay, since the vertices' required times can be stale after the repairs.
+set late_hops {}
+foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 25.0] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $end lib_pin_name] ne "SI" || [get_property $start direction] ne "output"} continue
+    if {[get_pins -quiet "[get_full_name [get_cells -of_objects $start]]/CLK"] eq ""} continue
+    set points [get_property $path points]
+    set window [expr {[get_property $path slack] + [get_property [lindex $points end] arrival] \
+        - [get_property [lindex $points 0] arrival]}]
+    if {$window > 70.0} { lappend late_hops [get_full_name $end] }
+}
+puts "global route: [llength $late_hops] register scan hops under 25 ps of hold at ff with over 70 ps of window"
+foreach name $late_hops {
+    hold_stages $name [centre [[sta::sta_to_db_pin [get_pins $name]] getBBox]] 25.0
 }
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
