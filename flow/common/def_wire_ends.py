@@ -7,7 +7,10 @@ The detailed router ends some wires with a step shorter than half the wire width
 so the wire reaches 9111; KLayout's DEF reader ends the path at 9117 and loses the 6 nm between them. Dropping the
 short last point leaves the path ending at the first one with its default extension, which is the database's
 shape. A path that starts with such a step, '( 82642 197580 0 ) ( 82650 * ) ( 94653 * )', loses its first point
-in the same way. The DEF is rewritten in place, and the number of ends rewritten is printed. Any other shape is kept.
+in the same way. A path of one step, '( 187530 137277 ) ( 187533 * 0 )', is kept: both draw it from half a width
+before its first point to its last, and dropping the last point left a path of one point, which KLayout does not
+draw (sign-off's gds/wires found that wire missing from the top's GDS in the release build of c5c5366). The DEF is
+rewritten in place, and the number of ends rewritten is printed. Any other shape is kept.
 """
 import re
 import sys
@@ -77,6 +80,8 @@ def main():
     layer = None
     x = y = None
     previous_point = None
+    # points of the current path on its layer, a via's location counted
+    points = 0
     rewritten = 0
     index = 0
     expect_layer = False
@@ -96,11 +101,12 @@ def main():
                 # the path starts at the step's second point, written out in full, with its default extension
                 lead_close, x, y = lead
                 out.append(f"( {x} {y} )")
+                points = 1
                 previous_point = "default"
                 rewritten += 1
                 index = lead_close + 1
                 continue
-            short = (previous_point == "default" and len(values) == 3 and values[2] == "0" and layer in limits
+            short = (previous_point == "default" and points >= 2 and len(values) == 3 and values[2] == "0" and layer in limits
                      and None not in (x, y, new_x, new_y)
                      and 0 < abs(new_x - x) + abs(new_y - y) < limits[layer]
                      and (new_x == x or new_y == y)
@@ -112,6 +118,7 @@ def main():
             else:
                 out.extend(tokens[index:close + 1])
                 x, y = new_x, new_y
+                points += 1
                 previous_point = "default" if len(values) == 2 else "extended"
             index = close + 1
             continue
@@ -119,6 +126,7 @@ def main():
             if expect_layer:
                 layer = token
                 expect_layer = False
+                points = 0
                 previous_point = None
                 x = y = None
             elif token in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
@@ -132,6 +140,7 @@ def main():
                 via = re.match(r"VIA(\d)(\d)", token)
                 if via and layer in (f"M{via.group(1)}", f"M{via.group(2)}"):
                     layer = f"M{via.group(2)}" if layer == f"M{via.group(1)}" else f"M{via.group(1)}"
+                    points = 1
                 elif layer is not None:
                     layer = "unknown"
         out.append(token)

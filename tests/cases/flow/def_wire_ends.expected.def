@@ -1,6 +1,6 @@
 VERSION 5.8 ;
 UNITS DISTANCE MICRONS 1000 ;
-NETS 10 ;
+NETS 12 ;
     - short ( a Y ) ( b A ) + USE SIGNAL
       + ROUTED M2 ( 9765 30897 ) ( 9120 * ) ;
     - extended ( a Y ) ( b A ) + USE SIGNAL
@@ -22,5 +22,12 @@ NETS 10 ;
       + ROUTED M4 ( 82642 197580 0 ) ( 82650 * ) ;
     - leading_long ( a Y ) ( b A ) + USE SIGNAL
       + ROUTED M4 ( 82600 197580 0 ) ( 82650 * ) ( 94653 * ) ;
+    - one_step ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M2 ( 187530 137277 ) ( 187533 * 0 ) ;
+    - one_step_new ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M3 ( 187353 136737 ) ( * 137277 )
+      NEW M2 ( 187353 137277 ) ( 187530 * 0 )
+      NEW M2 ( 187530 137277 ) ( 187533 * 0 )
+      NEW M2 ( 187353 137277 ) VIA23 ;
 END NETS
 END DESIGN
