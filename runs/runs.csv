@@ -42,3 +42,6 @@ srf_engine-grt-chains,srf_engine,route,21.6,0.0,9.2,0,,,,"working run, global ro
 srf_engine-grt-release-a612dea,srf_engine,route,-3.0,-6.6,9.8,0,,,,"release build, final tile views: tree skew 44.2 ps SS / 59.2 ps FF, 847 hold buffers; global route skew 74.8 ps SS / 59.3 ps FF after the balance (61.6 / 73.8 before it)"
 srf_engine-final-a612dea,srf_engine,final,39.6,0.0,-16.5,0,0,,53410,"release build of a612dea: detailed route 0 violations after 6 passes (1 h 05 min, 12 threads); 847 hold buffers after the tree; flat skew 93.3 ps SS / 69.3 ps FF PASS; sign-off slack hold -14.1 ps FF on west-tile scan inputs, clocks pass"
 srf_engine-final-32c6109,srf_engine,final,42.9,0.0,1.9,0,,,53402,"release build of a612dea continued at 32c6109 (global route of 8873b44): routed on 12 threads in 3,967 s; patches kept; flat skew 79.3 ps SS / 78.2 ps FF; flat hold -0.4 ps FF; sign-off slack passes every item"
+force_tile-final-release-c5c5366,force_tile,final,3.0,0.0,8.1,0,0,7091,50624,"release build of c5c5366 (make signoff from an empty folder): flow unchanged since 360a681; SIGNOFF PASS force_tile 27 passed, again on the GDS of 8829d4d"
+srf_engine-grt-release-c5c5366,srf_engine,route,0.8,0.0,9.8,0,,,,"release build of c5c5366: 26 BUFx2 hold stages, 11 on west-tile scan inputs and 15 on 13 scan hops with over 70 ps of window; skew as at 8873b44"
+srf_engine-final-release-c5c5366,srf_engine,final,44.6,0.0,6.8,0,0,,53417,"release build of c5c5366: detailed route 0 violations in 4,271 s on 12 threads; sign-off hold +2.0 ps; lvs and drc failed on one M2 wire that the DEF wire-end rewrite dropped from the GDS (mended in 8829d4d)"

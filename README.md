@@ -8,86 +8,92 @@ interaction per cycle with exact 48-bit fixed-point accumulation, so results are
 model in any order. Trees, particles, groups and configuration arrive as packets on a 128-bit fabric port at
 800 MHz, and forces leave on a 128-bit result port.
 
-![srf_engine routed (release build continued at 32c6109): the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
+![srf_engine routed (release build of c5c5366): the top region with its six SRAMs on the west, two rows of six tiles, the keep-out on the south edge](runs/img/srf_engine-final.png)
 
-![force_tile routed (release build of 360a681): the bus band and edge pins in the upper part, the interaction pipeline below](runs/img/force_tile-final.png)
+![force_tile routed (release build of c5c5366): the bus band and edge pins in the upper part, the interaction pipeline below](runs/img/force_tile-final.png)
 
 ## Status
 
-**force_tile is signed off; srf_engine is not yet.** `signoff` is the project's sign-off, and only its SIGNOFF PASS
-counts. Open items stand in `signoff/pending` with their figures and causes. Working runs that decided something
-are recorded in `runs/` (`runs/runs.csv` is the table).
+**Both levels are signed off: SIGNOFF PASS force_tile and SIGNOFF PASS srf_engine**, on layouts that one
+`make signoff` built from an empty folder, with the GDS stages run again after one fix (below). `signoff` is the
+project's sign-off, and only its SIGNOFF PASS counts. Open items would stand in `signoff/pending` with their
+figures and causes; it is empty. Working runs that decided something are recorded in `runs/` (`runs/runs.csv` is
+the table).
 
-**force_tile.** The release build started at commit c9c9629 (`make signoff` in a clean clone with an empty
-`build/`; the tile's flow is unchanged since commit 360a681) rebuilt the tile to GDS in about 50 minutes and gave
-**SIGNOFF PASS force_tile: 26 passed** (not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals,
-faults). Its final report: setup +3.0 ps at SS, hold +8.1 ps at FF, 7,091.4 um2 of cells, 58.5% utilization,
-SLVT 2.5% of 50,624 cells, the same figures as the earlier release builds of 360a681 and d45d9eb.
+**Release build** (`runs/srf_engine-release-c5c5366.rst`). A clean clone of 90c5051 with an empty `build/` ran
+`make signoff`. Before the top's global route began it took commit c5c5366, which changes only that stage, so
+every stage of both levels ran on the files of c5c5366. The top's sign-off in that run failed on one item, a wire
+that the DEF wire-end rewrite had dropped from the GDS; after the fix (8829d4d) both GDS stages, the only stages
+whose inputs changed, ran again in the same folder, and `signoff` ran again on both levels. On this machine the
+tile takes about 50 minutes to GDS and its views, the top about 1 h 55 min (detailed routing 71 minutes on 12
+threads), the top's sign-off 77 minutes and the checks about 70 minutes.
 
-**srf_engine, last routed layout.** The release build of a612dea, continued in a copy of its build folder at
-commit 32c6109 (`runs/srf_engine-final-32c6109.rst`): the placement and tree of the release build, the global route
-of 8873b44, detailed routing on 12 threads (3,967 s), the ECO and final stages of 32c6109; the inputs of
-these stages equal those of 7d819ce but for one file name. Final report: setup +42.9 ps at SS, hold +1.9 ps at FF, skew 43.7 ps at SS
-and 76.1 ps at FF by the tree's measure, 53,402 cells outside the tiles (SLVT 23.0%).
+**force_tile.** **SIGNOFF PASS force_tile: 27 passed** (not applicable: frozen, macros, antenna, rebuilt, levels,
+goals, faults), in the release build and again on its regenerated GDS. Final report: setup +3.0 ps at SS, hold
++8.1 ps at FF, 7,091.4 um2 of cells, 58.5% utilization, SLVT 2.5% of 50,624 cells; the tile's flow is unchanged
+since commit 360a681, and its figures equal those of the earlier release builds.
 
-Its `signoff` run (`signoff run signoff/srf_engine.toml -j 8 --record`, 70 minutes): **every item of every check
-passed**, 25 checks outright; slack, routing, drc and record were marked failed only because the pending list of
-that commit still held their rows, under which nothing failed (verdict SIGNOFF FAIL, "remove the row"). The rows
-are now removed and the top's figures are recorded in `runs/signoff.csv` (setup +42.9 ps, hold +1.8 ps, 235.7 mW at
-TT on the workload). **No sign-off run with the new pending list has been made, so the top is not signed off**; the
-next such run on this layout is expected to read SIGNOFF PASS, which only that run can show.
+**srf_engine.** Final report: setup +44.6 ps at SS, hold +6.8 ps at FF, skew 42.5 ps at SS and 75.7 ps at FF by
+the tree's measure; detailed routing ended with 0 violations. Its sign-off on the GDS of 8829d4d (`signoff run
+signoff/srf_engine.toml -j 8`, 80 minutes): **SIGNOFF PASS srf_engine: 30 passed** (not applicable: frozen, antenna, rebuilt, faults), with setup
++44.6 ps and hold +2.0 ps, 235.7 mW at TT on the workload, 0.95% static drop on VDD from the bump points, and
+figures within 2% of those recorded in `runs/signoff.csv`. The drc check ran the deck on 484 of the die's 2,420
+windows, as sign-off draws them, and does not judge the 389,726 markers in the 18 rules that stock blocks break
+too; lvs traced the GDS's metal to the cells' pins, as the kit has no LVS deck, and took the SRAMs as their LEF
+pins. The same layout's first sign-off, within `make signoff`, passed 28 checks and failed lvs and drc on one item
+each, the wire that the DEF rewrite had dropped; the DEF streamed to GDS differs from that one only in the five
+one-step paths that the earlier rewrite cut.
 
-The project's checks on this layout (`make -k -j 2 checks checks-bad`, every bad input failing as it must): clock
-skew passes, 79.3 ps at SS and 78.2 ps at FF over all 97,154 compute registers, tiles included; scan shift through
-all 12 chains (98,298 flops), SLVT share (tile 2.5%, top 23.0%), tile utilization (58.9%) and channels (9.976 um
-widest) pass; flat timing fails on one scan input at FF, -0.4 ps at `u_row_feed/north_bus[64]` in both modes,
-which sign-off, timing the tiles by their views, does not see (setup +3.5 ps at SS; every hop passes, the worst hold
-hop +12.3 ps at FF). That miss is the one row left in `signoff/pending`.
+The project's checks on this layout (`make -k checks checks-bad` within `make signoff`, every bad input failing
+as it must): flat timing passes in both modes at both corners, both levels' netlists and SPEFs in one `sta` per
+corner and mode (worst setup +3.5 ps at SS; worst hold +2.0 ps at FF in func, at `u_fabric_fifo/g_entry[2].value[94]`,
+and +6.9 ps at FF in shift, at `u_row_feed/south_bus[28]`; every one of the 20 hold hops passes, the worst +12.9 ps
+at FF), clock skew passes (80.9 ps at SS, 77.7 ps at FF over all 97,154 compute registers, tiles included), and
+so do scan shift through all 12 chains (98,298 flops), SLVT share (tile 2.5%, top 23.0% of 53,417 cells), tile
+utilization (58.9%) and channels (9.976 um widest).
 
-**The layout before it (release build of a612dea,** `runs/srf_engine-final-a612dea.rst`**).** Its sign-off passed 23
-checks; slack was open on hold at FF (-14.1 ps from `scan_in[5]` into the west tile), and drc and routing were open
-with 36,337 V1 enclosure and 29,085 M2 minimum-area markers: its ECO stage extracted the routed wires in the session
-that then wrote its database, and `extract_parasitics` drops the router's patches (10 of 80,504 were left). Its flat
-skew, 93.3 ps at SS, was the first to pass (102.1 ps on the layout of aebf547).
-
-**srf_engine, this pass.** The changes behind these layouts (`runs/srf_engine-tree-grouped.rst`):
+**srf_engine, this pass.** The changes behind this layout (`runs/srf_engine-tree-grouped.rst`,
+`runs/srf_engine-final-32c6109.rst`, `runs/srf_engine-release-c5c5366.rst`):
 
 - The top's scan chains are stitched again with the flops of one clock net together (`flow/srf_engine/scan_stitch.tcl`).
   Stitched by location alone, neighbouring flops of the bit-sliced FIFOs and queues sat behind different clock
   gates, and the hold repair after the tree met 8,228 hold misses, nearly all on scan inputs, and stopped at its
-  buffer limit (12,572). Grouped, it needed 847 buffers in the release build, and detailed routing took about
-  1 h 05 min instead of 3 h 15 min.
+  buffer limit (12,572). Grouped, it needs 847 buffers, and detailed routing takes about 1 h 10 min instead of
+  3 h 15 min.
 - Late clock gates hang on one inverter-pair branch for each unit from the top tap, no longer on the top tap's own
   net, which their long wires had slowed to 270.6 ps at SS (sign-off's clock slew miss of aebf547 is gone).
 - The tree builder's leaf buffers move to the centre of their registers.
 - The global route stage levels the compute clock again on the routes (`flow/srf_engine/clock_balance.tcl`), the
   column register chains at both corners and both ways (54e0672).
-- The tiles' scan inputs get hold stages up to a 35 ps margin at FF at the global route (8873b44); the ECO's swaps
-  keep an 8 ps hold margin (b9161f8).
+- At the global route, BUFx2 stages go on the tiles' scan inputs up to a 35 ps hold margin at FF (8873b44), and on
+  register scan hops with over 70 ps between launch and hold requirement up to 25 ps (c5c5366): the layout of
+  32c6109 left one such row-feed hop at -0.4 ps in flat timing. The ECO's swaps keep an 8 ps hold margin (b9161f8).
 - The routed wires are extracted in a step of their own, so that the ECO's database keeps the router's patches
   (32c6109).
+- The DEF wire-end rewrite before the GDS keeps a path of one short step, which it had cut to a single point that
+  KLayout does not draw (8829d4d).
 
-None of these layouts was built from an empty folder in one `make signoff`: the layout of 32c6109 reuses the
-release build's placement and tree, whose stages the later commits do not change. From an empty folder the whole
-`make signoff` now takes about 5 hours on this machine (tile 50 minutes, top about 2 h 45 min, the top's sign-off
-70 minutes), by the stage times of these builds.
+Earlier layouts: the release build of a612dea (`runs/srf_engine-final-a612dea.rst`) passed 23 sign-off checks, with
+scan-input hold at FF (-14.1 ps) and the router's patches lost in the ECO's extraction open; the layout of 32c6109
+(`runs/srf_engine-final-32c6109.rst`, placement and tree of that build) passed every sign-off item and missed flat
+hold by 0.4 ps.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +42.9 ps routed and in sign-off, +3.5 ps flat | tile: release build of c9c9629; top: layout of 32c6109, sign-off and `make checks` |
-| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top +1.8 ps at FF in sign-off, -0.4 ps flat (one scan input) | same |
+| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.0 ps; top +44.6 ps routed and in sign-off, +3.5 ps flat | release build of c5c5366: final reports, sign-off and `make checks` |
+| hold at SS and FF | 8 ps uncertainty | tile +8.1 ps at FF; top +6.8 ps at FF routed, +2.0 ps in sign-off, +2.0 ps flat | same |
 | fabric ports | 500 ps in, 560 ps out on fab_clk, from the mean arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | `make ci` (ci-early) |
-| clock skew | at most 100 ps, tiles included | 79.3 ps at SS, 78.2 ps at FF (flat, every compute register) | `make checks`, layout of 32c6109 |
-| SLVT share | at most 32% of cells at each level | tile 2.5%, top 23.0% | `make checks`, layout of 32c6109 |
-| tile utilization | 60% | 58.5% (final report), 58.9% by the project's check | release build of a612dea (tile started at c9c9629) |
-| channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks` |
+| clock skew | at most 100 ps, tiles included | 80.9 ps at SS, 77.7 ps at FF (flat, every compute register) | `make checks`, release build of c5c5366 |
+| SLVT share | at most 32% of cells at each level | tile 2.5%, top 23.0% | `make checks`, release build of c5c5366 |
+| tile utilization | 60% | 58.5% (final report), 58.9% by the project's check | release build of c5c5366 |
+| channels | at most 10 um, keep-out gap aside | 9.976 um widest | `make checks`, release build of c5c5366 |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile routed on M2-M5, top on M2-M7 | release builds |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% (VDD) from the bump points | sign-off of each level (top: layout of a612dea) |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12% at its own pins; top 0.95% (VDD) from the bump points | sign-off of each level, release build of c5c5366 |
 | tile power | no limit | 15.05 mW at TT (sign-off) | sign-off of `force_tile` |
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle in the bench; every hop passes in flat timing | `force_tile_tb +test=hop`, `make checks` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
-| size | about 466,000 placed cells | tile 50,624 cells; top 53,402 cells outside the tiles; 574,778 over all levels in sign-off; 12 tiles, chosen as nearest | `make checks` and sign-off, layout of 32c6109 |
+| size | about 466,000 placed cells | tile 50,624 cells; top 53,417 cells outside the tiles; 574,778 over all levels in sign-off; 12 tiles, chosen as nearest | `make checks` and sign-off, release build of c5c5366 |
 | function | bit-exact against the model | both benches pass, and on both final netlists (gatesim) | sign-off |
 | scan | every flop in a chain, chains shift | every chain shifts on the routed netlists | `make checks` |
 | reset | no control output unknown after reset | none, at both levels, in a four-state simulation | `make checks-ci` |
@@ -95,7 +101,7 @@ release build's placement and tree, whose stages the later commits do not change
 The locked sign-off limits for the cell counts (56,000 for the tile, 36,000 for the top) are twice the
 requirements' planned figures; `size` passes against the locked figures, and no pending row stands for it.
 
-The RTL is frozen at commit 0bbc634: none of the misses above called for an RTL change. A later RTL change needs
+The RTL is frozen at commit 0bbc634: none of the misses met since called for an RTL change. A later RTL change needs
 a reason from a report, a review or a failing test.
 
 ## Layout of the repository
