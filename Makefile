@@ -5,10 +5,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help lint ci ci-function ci-flow ci-early ci-floorplan-bad signoff test-flow-scripts
+.PHONY: help lint ci ci-function ci-flow ci-early ci-floorplan-bad signoff release test-flow-scripts
 
 help:
 	@echo "make model      regenerate the reference model's test cases"
@@ -16,6 +17,7 @@ help:
 	@echo "make ci         what CI runs: benches, mutants and their proofs, the tile through placement, early checks"
 	@echo "make mutant-proofs  proofs that the top's surviving mutants cannot change an output under legal inputs"
 	@echo "make signoff    every level from a clean checkout through the sign-off command"
+	@echo "make release    the sign-off command's release run on the layouts that make signoff built"
 
 # the kit's SRAM model and the bench's clock-gate model stand in for the two library cells
 lint:
@@ -54,10 +56,14 @@ ci-floorplan-bad: force_tile-placed
 # every level to GDS, then the sign-off command on each, then the project's own scripts on good and bad inputs.
 # The tile is built first in a make of its own, so that the top reads the views that it wrote; the tile's sign-off
 # then runs beside the top's flow. A failing verdict does not stop the steps after it, and fails the whole at the
-# end.
+# end. The sign-off runs write their figures to runs/signoff.csv, against which a release compares them.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory force_tile-final || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 force_tile-signoff srf_engine-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
 	exit $$status
+
+release:
+	$(SIGNOFF) run signoff/force_tile.toml --release -j 6 --out build/signoff/force_tile.release
+	$(SIGNOFF) run signoff/srf_engine.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/srf_engine.release

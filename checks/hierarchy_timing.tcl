@@ -102,64 +102,83 @@ dict for {key slack} $hops {
   lappend lines "hop $key $slack"
 }
 
-# Clock arrival at the active edge of every compute-domain register, tiles and SRAMs included, in func only. In
-# shift the clock gates' test enable is held at 1, so OpenSTA passes no clock through them.
-if {$mode eq "func"} {
-  set period [get_property [get_clocks core_clk] period]
-  set registers 0
-  set earliest {}
-  set latest {}
-  set region_count {}
-  set region_earliest {}
-  set region_latest {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set iterator [$vertex out_edge_iterator]
-    set edge ""
-    while {[$iterator has_next]} {
-      set arc_set [$iterator next]
-      if {[$arc_set role] in {"Reg Clk to Q" setup hold}} {
-        set edge [[lindex [$arc_set timing_arcs] 0] from_edge_name]
-      }
-    }
-    $iterator finish
-    if {$edge ni {rise fall}} {
-      puts "hierarchy_timing: no clock to output or check arc at [get_full_name $pin]"
-      error "hierarchy_timing: a register without an active clock edge"
-    }
-    set arrival [get_property $pin arrival_max_$edge]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-      puts "hierarchy_timing: no clock arrival at [get_full_name $pin]"
-      error "hierarchy_timing: a register without a clock arrival"
-    }
-    set latency [expr {$arrival - ($edge eq "fall" ? $period / 2 : 0)}]
-    incr registers
-    set region [owner [get_full_name $pin]]
-    dict incr region_count $region
-    if {![dict exists $region_earliest $region] || $latency < [dict get $region_earliest $region]} {
-      dict set region_earliest $region $latency
-    }
-    if {![dict exists $region_latest $region] || $latency > [dict get $region_latest $region]} {
-      dict set region_latest $region $latency
-    }
-    if {$earliest eq {} || $latency < [lindex $earliest 0]} {
-      set earliest [list $latency [get_full_name $pin]]
-    }
-    if {$latest eq {} || $latency > [lindex $latest 0]} {
-      set latest [list $latency [get_full_name $pin]]
+# clock arrival at the active edge of every compute-domain register, tiles and SRAMs included
+set period [get_property [get_clocks core_clk] period]
+set registers 0
+set earliest {}
+set latest {}
+set region_count {}
+set region_earliest {}
+set region_latest {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex out_edge_iterator]
+  set edge ""
+  while {[$iterator has_next]} {
+    set arc_set [$iterator next]
+    if {[$arc_set role] in {"Reg Clk to Q" setup hold}} {
+      set edge [[lindex [$arc_set timing_arcs] 0] from_edge_name]
     }
   }
-  if {$registers == 0} {
-    error "hierarchy_timing: no compute-domain register"
+  $iterator finish
+  if {$edge ni {rise fall}} {
+    puts "hierarchy_timing: no clock to output or check arc at [get_full_name $pin]"
+    error "hierarchy_timing: a register without an active clock edge"
   }
-  dict for {region count} $region_count {
-    lappend lines [format "arrival %s registers %d earliest %.1f latest %.1f" [string map {\\ ""} $region] $count \
-      [dict get $region_earliest $region] [dict get $region_latest $region]]
+  set arrival [get_property $pin arrival_max_$edge]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    puts "hierarchy_timing: no clock arrival at [get_full_name $pin]"
+    error "hierarchy_timing: a register without a clock arrival"
   }
-  lappend lines [format "skew core_clk registers %d spread %.1f earliest %.1f %s latest %.1f %s" $registers \
-    [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $earliest 0] [string map {\\ ""} [lindex $earliest 1]] \
-    [lindex $latest 0] [string map {\\ ""} [lindex $latest 1]]]
+  set latency [expr {$arrival - ($edge eq "fall" ? $period / 2 : 0)}]
+  incr registers
+  set region [owner [get_full_name $pin]]
+  dict incr region_count $region
+  if {![dict exists $region_earliest $region] || $latency < [dict get $region_earliest $region]} {
+    dict set region_earliest $region $latency
+  }
+  if {![dict exists $region_latest $region] || $latency > [dict get $region_latest $region]} {
+    dict set region_latest $region $latency
+  }
+  if {$earliest eq {} || $latency < [lindex $earliest 0]} {
+    set earliest [list $latency [get_full_name $pin]]
+  }
+  if {$latest eq {} || $latency > [lindex $latest 0]} {
+    set latest [list $latency [get_full_name $pin]]
+  }
 }
+if {$registers == 0} {
+  error "hierarchy_timing: no compute-domain register with a clock arrival"
+}
+
+dict for {region count} $region_count {
+  lappend lines [format "arrival %s registers %d earliest %.1f latest %.1f" [string map {\\ ""} $region] $count \
+    [dict get $region_earliest $region] [dict get $region_latest $region]]
+}
+lappend lines [format "skew core_clk registers %d spread %.1f earliest %.1f %s latest %.1f %s" $registers \
+  [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $earliest 0] [string map {\\ ""} [lindex $earliest 1]] \
+  [lindex $latest 0] [string map {\\ ""} [lindex $latest 1]]]
+
+# Registers that no clock reaches are untimed. In shift a clock gate whose test enable is held at 1 passes no clock
+# in OpenSTA, so a constraint that holds it there leaves every register behind the gates out of the list above.
+set unclocked 0
+set first_unclocked ""
+foreach pin [all_registers -clock_pins] {
+  set finite 0
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {$arrival ni {"" INF -INF}} {
+      set finite 1
+    }
+  }
+  if {!$finite} {
+    if {$unclocked == 0} {
+      set first_unclocked [string map {\\ ""} [get_full_name $pin]]
+    }
+    incr unclocked
+  }
+}
+lappend lines "unclocked registers $unclocked first [expr {$unclocked ? $first_unclocked : "none"}]"
 lappend lines "hierarchy_timing: done"
 
 set report [open $report_file.partial w]

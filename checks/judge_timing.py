@@ -7,6 +7,7 @@ HEADER = re.compile(r"hierarchy_timing: corner (SS|FF) mode (func|shift) clocks 
 WORST = re.compile(r"(setup|hold) worst (-?[\d.]+) (\S+)")
 HOP = re.compile(r"hop (setup|hold) (\S+) (\S+) (-?[\d.]+)")
 ARRIVAL = re.compile(r"arrival (\S+) registers (\d+) earliest (-?[\d.]+) latest (-?[\d.]+)")
+UNCLOCKED = re.compile(r"unclocked registers (\d+) first (\S+)")
 SKEW = re.compile(r"skew core_clk registers (\d+) spread ([\d.]+) earliest (-?[\d.]+) (\S+) latest (-?[\d.]+) (\S+)")
 
 
@@ -26,7 +27,7 @@ def read_session(path):
         raise Failure(f"{path} is cut short")
     corner, mode, clocks, tiles = HEADER.fullmatch(lines[0]).groups()
     session = {"path": path, "corner": corner, "mode": mode, "clocks": clocks, "tiles": int(tiles), "worst": {},
-               "hops": [], "arrivals": [], "skew": None}
+               "hops": [], "arrivals": [], "skew": None, "unclocked": None}
     for line in lines[1:-1]:
         if match := WORST.fullmatch(line):
             session["worst"][match.group(1)] = (float(match.group(2)), match.group(3))
@@ -36,11 +37,13 @@ def read_session(path):
             session["arrivals"].append(match.groups())
         elif match := SKEW.fullmatch(line):
             session["skew"] = match.groups()
+        elif match := UNCLOCKED.fullmatch(line):
+            session["unclocked"] = (int(match.group(1)), match.group(2))
         else:
             raise Failure(f"{path}: unparsed line: {line}")
-    skew_missing = mode == "func" and session["skew"] is None
-    if set(session["worst"]) != {"setup", "hold"} or skew_missing or not session["hops"]:
-        raise Failure(f"{path} lacks its worst paths, hops or skew")
+    incomplete = session["skew"] is None or session["unclocked"] is None
+    if set(session["worst"]) != {"setup", "hold"} or incomplete or not session["hops"]:
+        raise Failure(f"{path} lacks its worst paths, hops, skew or unclocked registers")
     return session
 
 
@@ -53,6 +56,11 @@ def judge_timing(sessions):
             verdict = "PASS" if slack >= 0 else "FAIL"
             failures += verdict == "FAIL"
             print(f"flat_timing: {name} {kind} worst {slack:.1f} ps at {endpoint} {verdict}")
+        unclocked, first = session["unclocked"]
+        verdict = "PASS" if unclocked == 0 else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"flat_timing: {name} {session['skew'][0]} compute registers clocked, {unclocked} registers unclocked "
+              f"(first {first}) {verdict}")
         receivers = {to for kind, start, to, slack in session["hops"] if to != "top"}
         if len(receivers) != session["tiles"]:
             failures += 1

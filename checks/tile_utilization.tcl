@@ -1,5 +1,6 @@
 set database $::env(CHECK_DATABASE)
-set limit $::env(CHECK_UTILIZATION_LIMIT)
+set lowest $::env(CHECK_UTILIZATION_MIN)
+set highest $::env(CHECK_UTILIZATION_MAX)
 if {![file exists $database]} {
   error "tile_utilization: no $database"
 }
@@ -11,12 +12,12 @@ if {$core_area <= 0} {
   error "tile_utilization: $database has no core area"
 }
 
-# every placed cell but fill and decap, which only take what the rest leaves
+# every placed cell but fill, decap, taps and end caps, which only take what the rest leaves
 set cell_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   if {![$inst isPlaced]} {
     incr unplaced
   }
@@ -28,7 +29,7 @@ if {$unplaced} {
 
 set dbu [$block getDbUnitsPerMicron]
 set utilization [expr {$cell_area / $core_area}]
-set verdict [expr {$utilization <= $limit ? "PASS" : "FAIL"}]
-puts [format "tile_utilization: %s %s, cells %.1f um2 in a core of %.1f um2, utilization %.1f%%, limit %.0f%%" $verdict \
-  [$block getName] [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] [expr {100 * $utilization}] \
-  [expr {100 * $limit}]]
+set verdict [expr {$utilization >= $lowest && $utilization <= $highest ? "PASS" : "FAIL"}]
+puts [format "tile_utilization: %s %s, cells %.1f um2 in a core of %.1f um2, utilization %.1f%%, band %.1f%% to %.1f%%" \
+  $verdict [$block getName] [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] [expr {100 * $utilization}] \
+  [expr {100 * $lowest}] [expr {100 * $highest}]]

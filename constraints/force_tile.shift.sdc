@@ -15,8 +15,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # shift mode
-# scan_en is high for the whole shift, so every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, so every flop takes its scan input and every clock gate is open. It is
+# held at the scan flops' SE pins only: OpenSTA passes no clock through a clock gate whose SE is held at 1, which
+# would leave every register behind a gate untimed. Left free at the gates, the gated clocks are timed as passing,
+# and the gates' enable checks are timed as well.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -5,7 +5,14 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan shift with the test bypasses on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, so every flop takes its scan input and every clock gate is open. It is
+# held at the scan flops' SE pins only: OpenSTA passes no clock through a clock gate whose SE is held at 1, which
+# would leave every register behind a gate untimed. Left free at the gates, the gated clocks are timed as passing,
+# and the gates' enable checks are timed as well.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # shift runs with both resets released

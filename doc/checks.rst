@@ -22,11 +22,12 @@ target                           reads                                          
                                                                                   end of reset on
 ``check-slvt_share``             both databases                                   SLVT at most 32% of each level's
                                                                                   cells
-``check-tile_utilization``       the tile's database                              utilization at most 60%
+``check-tile_utilization``       the tile's database                              utilization within 59% to 61%
 ``check-channel_width``          the top's database                               channels between tiles and between
                                                                                   the rows at most 10 um
 ``check-flat_timing``            both netlists and SPEFs, the top's SDC of each   setup and hold slack not negative,
-                                 mode, at SS and FF                               every tile-to-tile hop included
+                                 mode, at SS and FF                               every tile-to-tile hop included, and
+                                                                                  no register without a clock
 ``check-clock_skew``             the sessions of ``check-flat_timing`` in         clock arrival spread at most 100 ps
                                  ``func``                                         over every compute-domain register
 ================================ ================================================ ====================================
@@ -42,8 +43,7 @@ scan inputs of the flops, buffers, inverters and, at the top, the tiles' own cha
 input or more than one, a flop met twice, a scan flop in no chain or a flop without scan fails the check. The trace
 gives each chain's flops in order with their clock edges and its inversions (every ASAP7 scan flop has only QN).
 
-The netlist is then simulated with Verilator in shift mode: ``scan_en`` and ``test_mode`` high as the shift SDC
-holds them, both resets released and one 10 ns clock on ``core_clk`` and ``fab_clk``. A random bit enters every
+The netlist is then simulated with Verilator in shift mode: ``scan_en`` and ``test_mode`` high, both resets released and one 10 ns clock on ``core_clk`` and ``fab_clk``. A random bit enters every
 chain after each falling edge, and each ``scan_out`` is compared just before every rising edge with the bit that
 entered the chain's latency earlier, inverted when the chain inverts. A falling-edge flop behind a rising-edge flop
 takes the bit half a cycle later, so a chain's latency in cycles is below its flop count. The cell models are
@@ -82,7 +82,14 @@ Floorplan figures
 
 ``checks/slvt_share.tcl`` counts each level's logic cells by threshold flavour, leaving out the tiles and SRAMs
 at the top and the taps, end caps, fill and decap at both levels. ``checks/tile_utilization.tcl`` divides the area
-of every tile cell except fill and decap by the core area. ``checks/channel_width.tcl`` sorts the tiles of each row
+of every tile cell except fill, decap, taps and end caps by the core area, which is how the sign-off command
+counts it too, and holds the result within 59% to 61%. The specification asks for 60%. The band allows for the two
+things that the outline cannot fix in advance. The width is rounded up to 0.432 um, which moves the core by up to
+0.4% of its area (0.25 points). The cells that the clock tree, hold repair and timing repair add are allowed for
+as 10% of the scan-swapped netlist's area (Tile floorplan, Outline). They came to 10.3% on the routed tile of the
+release build of c5c5366, and each point of that share moves the result by about 0.55 points, so the band holds
+about two points of variation in it. A tile that misses the band is
+resized, because a tile below it makes the die larger than it needs to be and a tile above it is harder to route. ``checks/channel_width.tcl`` sorts the tiles of each row
 from west to east and measures the gap between neighbouring outlines, and the gap between the rows. The gap that
 spans the keep-out, which is the hard placement blockage on the south edge, is reported and not judged.
 
@@ -99,10 +106,14 @@ reports:
   ``scan_in``), its east inputs (``res_in``, ``res_in_valid``) and its result outputs, named by the instances that
   launch and capture it (the top region is ``top``),
 - the clock arrival at the active edge of every register of ``core_clk``, tiles and SRAMs included, as its
-  earliest and latest per tile and for the top, and their spread over the whole domain.
+  earliest and latest per tile and for the top, and their spread over the whole domain,
+- the number of registers of either clock that no clock reaches, which must be zero. OpenSTA passes no clock
+  through a clock gate whose test enable is held at 1, so a shift constraint that holds ``scan_en`` at the port
+  would leave every register behind a gate untimed in that mode. The shift SDCs therefore hold it at the scan
+  flops' SE pins only.
 
 ``checks/judge_timing.py`` reads the four sessions (SS and FF, ``func`` and ``shift``) and fails a negative worst
-slack, a negative hop or a tile with no hop into it. For skew it reads the two ``func`` sessions and fails a spread
+slack, a negative hop, a tile with no hop into it or a register without a clock. For skew it reads the two ``func`` sessions and fails a spread
 over 100 ps, and every session timed with ideal clocks, since no tree was measured there. The arrival is the late
 one, so the 5% derate of the SDC is in the spread.
 

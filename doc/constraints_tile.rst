@@ -12,7 +12,7 @@ Clocks and modes
 mode  clock          period    setup margin hold margin  held by case analysis
 ===== ============== ========= ============ ============ =====================
 func  ``core_clk``   943 ps    25 ps        8 ps         ``scan_en`` 0
-shift ``core_clk``   10,000 ps 25 ps        8 ps         ``scan_en`` 1
+shift ``core_clk``   10,000 ps 25 ps        8 ps         scan flops' SE at 1
 ===== ============== ========= ============ ============ =====================
 
 Cell and net delays are derated by 5% in both directions (0.95 early, 1.05 late). The clock is ideal until the
@@ -20,11 +20,14 @@ clock tree is built. From then on the flow sets ``clock_tree_built`` and reads t
 the clock propagated and moves every port budget onto the register nearest the mean clock arrival
 (``at_mean_arrival``), as sign-off reads them.
 
-The case analysis is the only exception. In functional mode it fixes the scan multiplexer of every flip-flop and
-the test enable of every clock gate. In shift mode every flip-flop takes its scan input and every clock gate is
-open. ``test_mode`` reaches no logic in the tile, so it is not held in either mode. OpenSTA passes no clock
-through a clock gate whose test enable is held at 1, so the flow leaves the gated registers untimed in shift mode,
-and sign-off times them.
+The case analysis is the only exception. In functional mode it holds ``scan_en`` at 0, which fixes the scan
+multiplexer of every flip-flop and the test enable of every clock gate. In shift mode every flip-flop takes its
+scan input and every clock gate is open. There the case analysis holds only the SE pins of the scan flip-flops at
+1 and leaves the clock gates' test enable free, because OpenSTA passes no clock through a clock gate whose test
+enable is held at 1. Held at the port, 6,555 of the tile's 7,354 registers had no clock in a shift session on the
+routed tile of the release build of c5c5366. With the test enable free, the gated clocks are timed as passing,
+as they do in shift, and the gates' enable checks are timed too. ``test_mode`` reaches no logic in the tile, so it
+is not held in either mode.
 
 Channel hop
 -----------

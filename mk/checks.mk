@@ -2,7 +2,8 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 # the specification's targets
 CHECKS_SLVT_LIMIT := 0.32
-CHECKS_UTILIZATION_LIMIT := 0.60
+CHECKS_UTILIZATION_MIN := 0.59
+CHECKS_UTILIZATION_MAX := 0.61
 CHECKS_CHANNEL_LIMIT := 10
 CHECKS_SKEW_LIMIT := 100
 
@@ -35,14 +36,14 @@ endif
 .PHONY: check-scan_shift check-scan_shift-bad check-reset_four_state check-reset_four_state-bad
 .PHONY: check-slvt_share check-slvt_share-bad check-tile_utilization check-tile_utilization-bad
 .PHONY: check-channel_width check-channel_width-bad check-flat_timing check-flat_timing-bad
-.PHONY: check-clock_skew check-clock_skew-bad
+.PHONY: check-flat_timing-shift-bad check-clock_skew check-clock_skew-bad check-floorplan-bad
 
 checks: check-scan_shift check-slvt_share check-tile_utilization check-channel_width check-flat_timing check-clock_skew
 
 checks-ci: check-reset_four_state check-reset_four_state-bad
 
 checks-bad: check-scan_shift-bad check-reset_four_state-bad check-slvt_share-bad check-tile_utilization-bad \
-	check-channel_width-bad check-flat_timing-bad check-clock_skew-bad
+	check-channel_width-bad check-flat_timing-bad check-flat_timing-shift-bad check-clock_skew-bad check-floorplan-bad
 
 # netlists, and estimated parasitics for a placed stage
 $(checks_views)/%.v: build/%/$(CHECKS_STAGE).odb checks/write_views.tcl checks/libraries.tcl
@@ -96,8 +97,8 @@ check-slvt_share: build/force_tile/$(CHECKS_STAGE).odb build/srf_engine/$(CHECKS
 
 check-tile_utilization: build/force_tile/$(CHECKS_STAGE).odb
 	@mkdir -p $(checks_build)
-	CHECK_DATABASE=$< CHECK_UTILIZATION_LIMIT=$(CHECKS_UTILIZATION_LIMIT) $(checks_openroad) checks/tile_utilization.tcl \
-		> $(checks_build)/tile_utilization.log 2>&1 || { tail -5 $(checks_build)/tile_utilization.log; exit 1; }
+	CHECK_DATABASE=$< CHECK_UTILIZATION_MIN=$(CHECKS_UTILIZATION_MIN) CHECK_UTILIZATION_MAX=$(CHECKS_UTILIZATION_MAX) \
+		$(checks_openroad) checks/tile_utilization.tcl > $(checks_build)/tile_utilization.log 2>&1 || { tail -5 $(checks_build)/tile_utilization.log; exit 1; }
 	grep '^tile_utilization: ' $(checks_build)/tile_utilization.log
 	grep -q '^tile_utilization: PASS ' $(checks_build)/tile_utilization.log
 
@@ -119,16 +120,33 @@ check-slvt_share-bad: $(checks_build)/bad/force_tile.odb $(checks_build)/bad/srf
 		grep -E '^slvt_share: FAIL .* SLVT share [0-9.]+%, limit 32%' $(checks_build)/bad/slvt_share.log || exit 1; \
 	done
 
-check-tile_utilization-bad: $(checks_build)/bad/force_tile.odb
-	CHECK_DATABASE=$< CHECK_UTILIZATION_LIMIT=$(CHECKS_UTILIZATION_LIMIT) $(checks_openroad) checks/tile_utilization.tcl \
-		> $(checks_build)/bad/tile_utilization.log 2>&1 || { tail -5 $(checks_build)/bad/tile_utilization.log; exit 1; }
-	grep -E '^tile_utilization: FAIL .* utilization [0-9.]+%, limit 60%' $(checks_build)/bad/tile_utilization.log
+$(checks_build)/bad/force_tile_sparse.odb: build/force_tile/$(CHECKS_STAGE).odb tests/cases/checks/sparse_tile.tcl
+	@mkdir -p $(@D)
+	CHECK_SOURCE=$< CHECK_BAD=$@ $(checks_openroad) tests/cases/checks/sparse_tile.tcl > $(@D)/sparse_tile.log 2>&1
+
+check-tile_utilization-bad: $(checks_build)/bad/force_tile.odb $(checks_build)/bad/force_tile_sparse.odb
+	for case in force_tile:65 force_tile_sparse:55; do \
+		CHECK_DATABASE=$(checks_build)/bad/$${case%:*}.odb CHECK_UTILIZATION_MIN=$(CHECKS_UTILIZATION_MIN) \
+			CHECK_UTILIZATION_MAX=$(CHECKS_UTILIZATION_MAX) $(checks_openroad) checks/tile_utilization.tcl \
+			> $(checks_build)/bad/tile_utilization.log 2>&1 || { tail -5 $(checks_build)/bad/tile_utilization.log; exit 1; }; \
+		grep -E "^tile_utilization: FAIL .* utilization $${case#*:}\.[0-9]%, band 59\.0% to 61\.0%" \
+			$(checks_build)/bad/tile_utilization.log || exit 1; \
+	done
 
 check-channel_width-bad: $(checks_build)/bad/srf_engine.odb
 	CHECK_DATABASE=$< CHECK_CHANNEL_LIMIT=$(CHECKS_CHANNEL_LIMIT) CHECK_TILE_MASTER=force_tile $(checks_openroad) \
 		checks/channel_width.tcl > $(checks_build)/bad/channel_width.log 2>&1 || { tail -5 $(checks_build)/bad/channel_width.log; exit 1; }
 	grep -E '^channel_width: north row, channel 11.984 um .* FAIL' $(checks_build)/bad/channel_width.log
 	grep -E '^channel_width: FAIL ' $(checks_build)/bad/channel_width.log
+
+# the top's floorplan check on a placed copy with the die 200 um wider, a cell in the keep-out, an upright north
+# tile and a pin off the west edge
+check-floorplan-bad:
+	@mkdir -p $(checks_build)/bad
+	if $(MAKE) --no-print-directory srf_engine-check SRF_ENGINE_BAD=1 > $(checks_build)/bad/floorplan.log 2>&1; then \
+		cat $(checks_build)/bad/floorplan.log; echo "checks: the top's floorplan check passed a bad database" >&2; exit 1; fi
+	grep -E "^FAIL die area: [0-9.]+ x [0-9.]+ um" $(checks_build)/bad/floorplan.log
+	grep -E "^FAIL die aspect: " $(checks_build)/bad/floorplan.log
 
 # flat timing and skew, one corner and mode a session
 checks_timing_reports := $(foreach corner,$(checks_corners),$(foreach mode,$(checks_modes),$(checks_views)/timing_$(corner)_$(mode).txt))
@@ -166,6 +184,20 @@ check-flat_timing-bad: $(checks_build)/bad/timing_SS_func.txt
 	if python3 checks/judge_timing.py --judge timing --sessions 1 $< > $(checks_build)/bad/flat_timing.log 2>&1; then \
 		cat $(checks_build)/bad/flat_timing.log; echo "checks: flat_timing passed a late clock branch" >&2; exit 1; fi
 	grep -E '^flat_timing: hop (setup|hold) SS func .*g_column\[3\]\.u_tile_north.* FAIL' $(checks_build)/bad/flat_timing.log
+
+# scan_en held at the port in shift, which stops the clock at every gate
+$(checks_build)/bad/timing_FF_shift.txt: $(checks_views)/force_tile.v $(checks_views)/srf_engine.v $(checks_tile_spef) \
+		$(checks_top_spef) checks/hierarchy_timing.tcl tests/cases/checks/scan_enable_port.sdc
+	@mkdir -p $(@D)
+	CHECK_CORNER=FF CHECK_MODE=shift CHECK_CLOCKS=$(checks_clocks) CHECK_EXTRA_SDC=tests/cases/checks/scan_enable_port.sdc \
+		CHECK_TOP_NETLIST=$(checks_views)/srf_engine.v CHECK_TILE_NETLIST=$(checks_views)/force_tile.v \
+		CHECK_TOP_SPEF=$(checks_top_spef) CHECK_TILE_SPEF=$(checks_tile_spef) CHECK_REPORT=$@ \
+		$(checks_sta) checks/hierarchy_timing.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+check-flat_timing-shift-bad: $(checks_build)/bad/timing_FF_shift.txt
+	if python3 checks/judge_timing.py --judge timing --sessions 1 $< > $(checks_build)/bad/flat_timing_shift.log 2>&1; then \
+		cat $(checks_build)/bad/flat_timing_shift.log; echo "checks: flat_timing passed a shift with the gates closed" >&2; exit 1; fi
+	grep -E '^flat_timing: FF shift .* [1-9][0-9]* registers unclocked .* FAIL' $(checks_build)/bad/flat_timing_shift.log
 
 check-clock_skew-bad: $(checks_build)/bad/timing_SS_func.txt
 	if python3 checks/judge_timing.py --judge skew --limit $(CHECKS_SKEW_LIMIT) --sessions 1 $< \

@@ -145,6 +145,6 @@ force_tile-final: force_tile-route
 	$(call force_tile_openroad,6_final_report.txt,flow/force_tile/report_final.tcl,$(force_tile_build)/6_final.odb $(force_tile_build)/6_final.spef flow/common/threshold_share.tcl $(force_tile_backend))
 
 force_tile-signoff: force_tile-final
-	signoff run signoff/force_tile.toml -j 6
+	$(SIGNOFF) run signoff/force_tile.toml -j 6 $(SIGNOFF_RECORD)
 
 .DEFAULT_GOAL := $(force_tile_default_goal)

@@ -118,6 +118,6 @@ srf_engine-final: srf_engine-route
 		sh -c 'flow/srf_engine/gds.sh $(srf_engine_build) $(SRF_ENGINE_TILE_LEF) $(SRF_ENGINE_TILE_GDS) > $(srf_engine_build)/logs/6_final_gds.log 2>&1 || { tail -20 $(srf_engine_build)/logs/6_final_gds.log; exit 1; }'
 
 srf_engine-signoff: srf_engine-final
-	$(SIGNOFF) run signoff/srf_engine.toml -j $(srf_engine_signoff_jobs)
+	$(SIGNOFF) run signoff/srf_engine.toml -j $(srf_engine_signoff_jobs) $(SIGNOFF_RECORD)
 
 .DEFAULT_GOAL := $(srf_engine_default_goal)

@@ -44,3 +44,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_pct"
 min = 75.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 231000.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.6
+max = 4.4

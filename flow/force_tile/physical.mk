@@ -1,7 +1,7 @@
 # floorplan
-export TILE_HEIGHT_UM = 100
+export TILE_HEIGHT_UM = 112.1
 export TILE_UTILIZATION = 0.60
-export TILE_GROWTH = 0.13
+export TILE_GROWTH = 0.10
 export CORE_MARGIN_UM = 1.08
 
 # pins

@@ -34,6 +34,16 @@ judge "signal layers" [expr {[level $max_signal_layer] <= [level M7] && [level $
     "$min_signal_layer to $max_signal_layer, at most M7"
 judge "pin layer" [expr {$pin_layer eq "M4"}] "$pin_layer"
 
+# outline
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set aspect [expr {$die_width / $die_height}]
+judge "die area" [expr {$die_area <= $die_area_limit}] \
+    [format "%.3f x %.3f um, %.0f um2, at most %.0f um2" $die_width $die_height $die_area $die_area_limit]
+judge "die aspect" [expr {$aspect >= [lindex $die_aspect_range 0] && $aspect <= [lindex $die_aspect_range 1]}] \
+    [format "width %.3f of the height, %.1f to %.1f" $aspect {*}$die_aspect_range]
+
 # macros
 set tiles {}
 set srams {}

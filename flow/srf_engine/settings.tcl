@@ -71,6 +71,10 @@ set site_width 0.054
 set track_pitch 0.048
 set track_offset 0.012
 
+# outline: the area that 60% tile utilization gives, and a rectangle about four times as wide as tall
+set die_area_limit 231000.0
+set die_aspect_range {3.6 4.4}
+
 # the keep-out gap is centred on the die, so the columns west of it are fewer than those east of it by the
 # top region's width in tile pitches
 proc tile_columns {} {

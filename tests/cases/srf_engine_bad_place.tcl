@@ -30,5 +30,8 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer 50000 [expr {[$die yMax] - 100}] 50100 [$die yMax]
 
+# the die 200 um wider on the east
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 200000}] [$die yMax]]
+
 file mkdir $build/bad
 write_db $build/bad/3_place.odb
