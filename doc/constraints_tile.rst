@@ -106,8 +106,10 @@ Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_L``. Every out
 about 0.19 fF/um and the 0.53 fF input of the neighbour's port buffer (``BUFx2_ASAP7_75t_L``), rounded up. The flow
 puts a buffer on every switching port (``buffer_ports``), so a neighbour sees one buffer at each pin. Sign-off holds
 the constraints to the same budgets and environment, which ``signoff/force_tile.ports.toml`` lists. A timing model
-of the tile must be written without the clock's driving cell, because ``write_timing_model`` counts it into every
-arc.
+of the tile must be written without any driving cell or load. ``write_timing_model`` counts an input's driving
+cell into that input's arcs and the clock's into every arc, and it adds the output load to tables that already
+span the load. Written with them, the models made input hold at the top up to 7.6 ps better at SS than the tile's
+own timing of its routed netlist.
 
 Margins for the top
 -------------------

@@ -10,33 +10,40 @@ synthesized netlist.
 Outline
 -------
 
-The placed tile must stand at 60% utilization once the clock tree, hold buffers and timing repair are in. The
-outline is therefore sized from the netlist as it will be placed, after the scan swap, with an allowance for the
-cells that come later.
+The routed tile must stand at 60% utilization once the clock tree, hold buffers and timing repair are in, and it
+must be shaped so that the die is about four times as wide as tall. The outline is therefore sized from the
+netlist as it will be placed, after the scan swap, with an allowance for the cells that come later.
 
 1. The cell area of the synthesized netlist is summed with every DFFHQN and DFFLQN counted as the SDFH or SDFL of
    the same drive that replaces it. Synthesis buffers are left out, because global placement removes them and
    repair inserts the buffers that it needs.
-2. The core area is that cell area times 1.10 (the allowance for tree, hold and repair cells), divided by 0.60.
-3. The height stays at 100 um, with a core margin of 1.08 um (20 sites, 4 rows) on every side. The core holds
-   362 rows of 0.27 um.
+2. The core area is that cell area times 1.10 (``TILE_GROWTH``, the allowance for tree, hold and repair cells),
+   divided by 0.60. On the routed tile of the release build of c5c5366 those cells came to 10.3% of the
+   scan-swapped area. The allowance of 1.13 used there left that tile at 58.4%.
+3. The height is 112.1 um (``TILE_HEIGHT_UM``), with a core margin of 1.08 um (20 sites, 4 rows) on every side.
+   The core holds 407 rows of 0.27 um.
 4. The width is the core area over the core height plus both margins, rounded up to a multiple of 0.432 um, so
    that the outline stays on both the site pitch (0.054 um) and the M5 track pitch (0.048 um).
 
+The height follows from the die. The die is twice the tile height plus 15 um tall, and twice (4 w + 41) um wide
+for a tile of width w, because the keep-out's half gap, four tiles, three channels and the east margin make up
+half of it (Floorplan, Die). A die four times as wide as tall then needs w = h - 2.75 um. With the core area
+fixed, that is a tile about as wide as it is tall, 109.3 um wide at 112.1 um. The same area at the old height of
+100 um would be 126 um wide and give a die 5.1 times as wide as tall.
+
 =========================================== ==================== ==============================
-figure                                      plan                 placed run, this RTL
+figure                                      plan                 floorplan of 5520dfd
 =========================================== ==================== ==============================
 synthesized cells                           28,000               49,619
 flip-flops                                  6,500                7,354
-scan-swapped cell area, no buffers                               6,419.0 um2
-core area needed                                                 11,768.1 um2
-core                                                             120.528 x 97.740 um
-outline                                     83 x 100 um          122.688 x 100 um
+scan-swapped cell area, no buffers                               6,415.5 um2
+core area needed                                                 11,761.8 um2
+core                                                             107.136 x 109.890 um
+outline                                     83 x 100 um          109.296 x 112.1 um
 =========================================== ==================== ==============================
 
-The synthesized tile is larger than planned, so the outline came out 122.688 um wide. The height was kept at
-100 um because nothing in the tile needs more: the pin band fits in the upper half, and the die height stays as
-planned. The die width follows from the tile width and the six columns of each row.
+The synthesized tile is larger than planned, so the outline is larger than the plan's 83 x 100 um in both
+directions. The die follows from it (Floorplan, Die).
 
 Rows and taps
 -------------
@@ -50,24 +57,25 @@ Pins
 Every signal pin toward a neighbour is on M4 on the west or east edge. West and east pins of the same signal sit
 at exactly the same y, on the same M4 track, so that a neighbour's pin faces it straight across the channel. The
 pins form one band centred at three quarters of the height, one pin every four M4 tracks (0.192 um). The band runs
-from y = 56.028 um to y = 94.236 um. The mirrored north row sees the band in its lower
-half, facing the middle channel, and the pairs stay matched because mirroring moves both edges alike.
+from y = 65.100 um to y = 103.308 um, which keeps it in the upper half with 9 um to spare below the north edge.
+The mirrored north row sees the band in its lower half, facing the middle channel, and the pairs stay matched
+because mirroring moves both edges alike.
 
 ==== ============================== ============================== ==========================================
 slot west                           east                           note
 ==== ============================== ============================== ==========================================
-0    ``src_in[0]``                  ``src_out[0]``                 top of the band, y = 94.236 um
+0    ``src_in[0]``                  ``src_out[0]``                 top of the band, y = 103.308 um
 ...  ``src_in[k]``                  ``src_out[k]``                 one slot lower for each bit
 130  ``scan_in[0]``                 ``scan_out[0]``                scan pairs near the middle of the tile
 134  ``res_out[0]``                 ``res_in[0]``
 ...  ``res_out[k]``                 ``res_in[k]``
 198  ``res_out_valid``              ``res_in_valid``
-199  ``res_out_ready``              ``res_in_ready``               bottom of the band, y = 56.028 um
+199  ``res_out_ready``              ``res_in_ready``               bottom of the band, y = 65.100 um
 ==== ============================== ============================== ==========================================
 
 The north pins are on M5 at the north edge, each in the gap between two pairs of supply straps, so that no pin
-touches a strap. ``core_clk`` is in the gap nearest the centre of the edge (x = 60.78 um in the placed run), which
-lines it up with the column's clock tap in both rows. ``rst_n`` is one gap west of it, and ``scan_en`` and
+touches a strap. ``core_clk`` is in the gap nearest the centre of the edge (x = 54.828 um on the floorplan of 5520dfd),
+which lines it up with the column's clock tap in both rows. ``rst_n`` is one gap west of it, and ``scan_en`` and
 ``test_mode`` one and two gaps east.
 
 Pins are 0.24 um long and as wide as their layer's minimum width (0.024 um).

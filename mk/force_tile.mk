@@ -57,7 +57,7 @@ force_tile-place: force_tile-global
 	$(call force_tile_openroad,3_place.odb,flow/force_tile/detail_place.tcl,$(force_tile_build)/3_4_threshold.odb)
 
 force_tile-abstract: force_tile-place
-	$(call force_tile_openroad,views_place/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/3_place.odb) \
+	$(call force_tile_openroad,views_place/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/3_place.odb flow/common/uncovered.tcl) \
 		VIEW_DATABASE=3_place.odb VIEW_LEF=views_place/force_tile.lef
 	$(force_tile_install)
 
@@ -93,7 +93,7 @@ endef
 
 # views of one database into one folder: folder, database, SPEF or nothing
 define force_tile_write_views
-	$(call force_tile_openroad,$(1)/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/$(2)) \
+	$(call force_tile_openroad,$(1)/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/$(2) flow/common/uncovered.tcl) \
 		VIEW_DATABASE=$(2) VIEW_LEF=$(1)/force_tile.lef
 	$(call force_tile_openroad,$(1)/force_tile_ss.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=WC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ss.lib

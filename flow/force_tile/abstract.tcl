@@ -21,38 +21,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# outline less the pins, as vertical slabs between pin edges
+# outline less the pins
+source $::env(PROJECT_ROOT)/flow/common/uncovered.tcl
 set obstructions {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
   set name [$layer getName]
   set boxes [expr {[dict exists $pin_boxes $name] ? [dict get $pin_boxes $name] : {}}]
-  set edges [list [$die xMin] [$die xMax]]
-  foreach box $boxes {
-    lappend edges [lindex $box 0] [lindex $box 2]
-  }
-  set edges [lsort -integer -unique $edges]
-  set rectangles {}
-  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
-    set covered {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x0 <= $left && $x1 >= $right} {
-        lappend covered [list $y0 $y1]
-      }
-    }
-    set bottom [$die yMin]
-    foreach span [lsort -integer -index 0 $covered] {
-      lassign $span y0 y1
-      if {$y0 > $bottom} {
-        lappend rectangles [list $left $bottom $right $y0]
-      }
-      set bottom [expr {max($bottom, $y1)}]
-    }
-    if {$bottom < [$die yMax]} {
-      lappend rectangles [list $left $bottom $right [$die yMax]]
-    }
-  }
+  set rectangles [uncovered $die $boxes]
   dict set obstructions $name $rectangles
 }
 

@@ -10,18 +10,11 @@ read_db $::env(BUILD_DIR)/$::env(VIEW_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# write_timing_model counts the clock port's driving cell into every arc, which makes hold at the top look
-# better than flat timing, so the functional constraints are read with the clock port left undriven.
-rename set_driving_cell set_driving_cell_all
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ne "core_clk"} {
-      lappend ports $port
-    }
-  }
-  set_driving_cell_all {*}[lrange $args 0 end-1] $ports
-}
+# write_timing_model counts each input's driving cell into that input's arcs, the clock port's into every arc,
+# and the SDC's output load on top of its own load tables, which made input hold at the top up to 7.6 ps better
+# than the tile's own timing at SS. The functional constraints are therefore read without drivers and loads.
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
