@@ -102,15 +102,7 @@ dict for {key slack} $hops {
   lappend lines "hop $key $slack"
 }
 
-# clock arrival at the active edge of every compute-domain register, tiles and SRAMs included
-set period [get_property [get_clocks core_clk] period]
-set registers 0
-set earliest {}
-set latest {}
-set region_count {}
-set region_earliest {}
-set region_latest {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
+proc active_edge {pin} {
   set vertex [lindex [$pin vertices] 0]
   set iterator [$vertex out_edge_iterator]
   set edge ""
@@ -125,6 +117,19 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     puts "hierarchy_timing: no clock to output or check arc at [get_full_name $pin]"
     error "hierarchy_timing: a register without an active clock edge"
   }
+  return $edge
+}
+
+# clock arrival at the active edge of every compute-domain register, tiles and SRAMs included
+set period [get_property [get_clocks core_clk] period]
+set registers 0
+set earliest {}
+set latest {}
+set region_count {}
+set region_earliest {}
+set region_latest {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set edge [active_edge $pin]
   # a register that no clock reaches is counted below
   set arrival [get_property $pin arrival_max_$edge]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -159,19 +164,14 @@ lappend lines [format "skew core_clk registers %d spread %.1f earliest %.1f %s l
   [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $earliest 0] [string map {\\ ""} [lindex $earliest 1]] \
   [lindex $latest 0] [string map {\\ ""} [lindex $latest 1]]]
 
-# Registers that no clock reaches are untimed. In shift a clock gate whose test enable is held at 1 passes no clock
-# in OpenSTA, so a constraint that holds it there leaves every register behind the gates out of the list above.
+# Registers that no clock reaches at their active edge are untimed. In shift a clock gate whose test enable is
+# held at 1 passes no rising edge in OpenSTA, so a constraint that holds it there leaves every register behind the
+# gates untimed.
 set unclocked 0
 set first_unclocked ""
 foreach pin [all_registers -clock_pins] {
-  set finite 0
-  foreach edge {rise fall} {
-    set arrival [get_property $pin arrival_max_$edge]
-    if {$arrival ni {"" INF -INF}} {
-      set finite 1
-    }
-  }
-  if {!$finite} {
+  set arrival [get_property $pin arrival_max_[active_edge $pin]]
+  if {$arrival in {"" INF -INF}} {
     if {$unclocked == 0} {
       set first_unclocked [string map {\\ ""} [get_full_name $pin]]
     }
