@@ -1,12 +1,13 @@
 Floorplan
 =========
 
-``srf_engine`` is a rectangle a little under five times as wide as it is tall. The top region takes the west end
+``srf_engine`` is a rectangle four times as wide as it is tall. The top region takes the west end
 at full height, with every port on the west edge. The two tile rows run east from it, the north row mirrored
 about the x axis, so that both rows face the middle channel with their north pins and their bus band. A 30 x
 30 um keep-out is centred on the south edge, and both rows break around it. The scripts in ``flow/srf_engine/``
 derive every position below from the tile's LEF and the figures in ``settings.tcl``, so a new tile outline moves
-the floorplan with it. The figures in this chapter are those of the tile abstract of 122.688 x 100 um.
+the floorplan with it. The figures in this chapter are those of the floorplan of 5520dfd, whose tile abstract
+is 109.296 x 112.1 um.
 
 .. image:: ../runs/img/srf_engine_place.png
 
@@ -20,21 +21,24 @@ follows from the east half, which holds half the gap, four tiles, three column c
 =============================== =============== ==============================================================
 figure                          value           derivation
 =============================== =============== ==============================================================
-tile w x h                      122.688 x 100   the tile's LEF
+tile w x h                      109.296 x 112.1 the tile's LEF
 keep-out gap G                  40 um           the keep-out and 5 um of clearance on each side
 column channel c                3.984 um        about 4 um, so that the pitch w + c is a whole number of M5
-                                                tracks (126.672 um)
+                                                tracks (113.280 um)
 east margin E                   9 um            rows for the tie cells of the east row ends
-half width                      531.752 um      G / 2 + 4 w + 3 c + E
-die width                       1063.584 um     twice the half width, up to a pair of sites
-middle channel                  9.976 um        10 um less the track snap, never over 10 um
+half width                      478.184 um      G / 2 + 4 w + 3 x 4 um + E
+die width                       956.448 um      twice the half width, up to a pair of sites
+middle channel                  9.968 um        10 um less the track snap, never over 10 um
 north and south margins         2.5 um          about 2.5 um beyond each row
-die height                      215.460 um      2 x 100 + 10 + 2 x 2.5, up to a pair of rows
+die height                      239.220 um      2 x 112.1 + 10 + 2 x 2.5, up to a pair of rows
 core                            die less 1.08   four rows, so the outer rails keep their vias
-top region                      262.416 um      west edge to column 0, 2 (w + c) + E less the snaps
+top region                      235.632 um      west edge to column 0, 2 (w + c) + E less the snaps
 =============================== =============== ==============================================================
 
-Each micron of tile width adds eight microns to the die.
+The die is 228,801 um2 with an aspect of 4.00, against the specification's goals of at most 231,000 um2 and 3.6
+to 4.4. Each micron of tile width adds eight microns to the die's width and each micron of tile height two to its
+height, so the tile's shape sets the die's: for a die four times as wide as tall, the tile must be 2.75 um
+narrower than it is tall (Tile floorplan, Outline).
 
 Tile rows
 ---------
@@ -42,14 +46,14 @@ Tile rows
 ============ ========== ========== ================================================================
 row          y (um)     orient     columns, x of the west edge (um)
 ============ ========== ========== ================================================================
-north        112.520    MX         262.416, 389.088, gap, 551.808, 678.480, 805.152, 931.824
+north        124.612    MX         235.632, 348.912, gap, 498.240, 611.520, 724.800, 838.080
 south        2.544      R0         the same
 ============ ========== ========== ================================================================
 
 Both rows keep the same column positions, so every hop in one row matches the hop in the other, and the clock taps
 of a column line up. A tile is placed so that its west and east pins lie on the top's M4 tracks and its north
 pins on the top's M5 tracks. The column channels hold no rows, so no cell is placed there and every hop is a
-straight M4 wire from pin to pin. The gap is 40.032 um wide in both rows. In the south row the keep-out takes its
+straight M4 wire from pin to pin. The gap is 40.032 um wide in both rows, and the east margin is 9.072 um. In the south row the keep-out takes its
 lower 30 um, and the bus band, in the upper part of the tile, crosses above it on M4 with its repeaters beside it.
 The row ends have no neighbour. The east tiles' result inputs are tied low by cells in the east margin, and their
 scan outputs return to the west edge on M6 and M7.
@@ -64,7 +68,7 @@ legalization and later buffers use it.
 Keep-out
 --------
 
-The keep-out spans x 516.792 to 546.792 um and y 0 to 30 um. A hard placement blockage keeps cells out, and
+The keep-out spans x 463.224 to 493.224 um and y 0 to 30 um. A hard placement blockage keeps cells out, and
 routing obstructions on M1 to M5 keep out signal wires, supply shapes and vias that land on M5. The rows are
 cut at the gap below 30 um. M6 to M9 cross the keep-out.
 
@@ -77,17 +81,17 @@ The logic of the top region runs west to east in the order of its data flow. The
 =================== ============== ===================================================================
 column              x (um)         contents
 =================== ============== ===================================================================
-fabric              0 to 63.8      port registers, both crossing FIFOs, reset synchronizers, decoder
-node SRAMs          63.828         ``u_node_sram_low`` south, ``u_node_sram_high`` north
-walk                80.5 to 138.0  walk contexts, box test, work queue, thresholds
-particle SRAMs      138.024        ``u_particle_sram_0`` south, ``u_particle_sram_1`` north
-leaf expander       154.7 to 193.1 leaf expander and the read multiplexer of the particle SRAMs
-particle SRAMs      193.050        ``u_particle_sram_2`` south, ``u_particle_sram_3`` north
-feed                209.8 to 262.4 source FIFO, row feed and result capture, against column 0
+fabric              0 to 55.8      port registers, both crossing FIFOs, reset synchronizers, decoder
+node SRAMs          55.782         ``u_node_sram_low`` south, ``u_node_sram_high`` north
+walk                72.5 to 122.7  walk contexts, box test, work queue, thresholds
+particle SRAMs      122.688        ``u_particle_sram_0`` south, ``u_particle_sram_1`` north
+leaf expander       139.4 to 172.9 leaf expander and the read multiplexer of the particle SRAMs
+particle SRAMs      172.854        ``u_particle_sram_2`` south, ``u_particle_sram_3`` north
+feed                189.6 to 235.6 source FIFO, row feed and result capture, against column 0
 =================== ============== ===================================================================
 
-The SRAMs stand against the core's south and north edges (y 1.104 and 130.344 um), which leaves a band of about
-44 um at mid-height, level with the middle channel, through which the sources flow east and the results west.
+The SRAMs stand against the core's south and north edges (y 1.104 and 154.104 um), which leaves a band of 69 um
+at mid-height, level with the middle channel, through which the sources flow east and the results west.
 No SRAM stands between the row feed and the rows.
 
 Every SRAM has all its pins on one vertical edge on M4, with the clock and control pins at the top of the
@@ -141,8 +145,9 @@ sign-off deck accepts them. Each SRAM is counted at 4 mW.
 The die's bumps are taken as a 16 um pad for each rail every 50 um in both directions, VDD centred at (25 + 50 i,
 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um. Each pad feeds the M9 straps of its net under it, two straps
 at this pitch, at its centre and 6 um to either side along each strap. ``flow/srf_engine/power_sources.tcl`` writes
-these points from the power grid to ``build/srf_engine/power_sources.toml`` for the sign-off configuration, 84
-pads and 504 points for each rail on this die. The top's share of the IR-drop limit is 2.5%.
+these points from the power grid to ``build/srf_engine/power_sources.toml`` for the sign-off configuration. On
+this die that is 95 VDD pads with 570 points, in five rows of 19, and 72 VSS pads with 432 points, in four rows of
+18, since the VSS row at y = 250 um falls outside the die. The top's share of the IR-drop limit is 2.5%.
 
 Clock structure
 ---------------

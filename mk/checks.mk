@@ -140,13 +140,14 @@ check-channel_width-bad: $(checks_build)/bad/srf_engine.odb
 	grep -E '^channel_width: FAIL ' $(checks_build)/bad/channel_width.log
 
 # the top's floorplan check on a placed copy with the die 200 um wider, a cell in the keep-out, an upright north
-# tile and a pin off the west edge
+# tile, a particle SRAM turned away from its logic and a pin off the west edge
 check-floorplan-bad:
 	@mkdir -p $(checks_build)/bad
 	if $(MAKE) --no-print-directory srf_engine-check SRF_ENGINE_BAD=1 > $(checks_build)/bad/floorplan.log 2>&1; then \
 		cat $(checks_build)/bad/floorplan.log; echo "checks: the top's floorplan check passed a bad database" >&2; exit 1; fi
 	grep -E "^FAIL die area: [0-9.]+ x [0-9.]+ um" $(checks_build)/bad/floorplan.log
 	grep -E "^FAIL die aspect: " $(checks_build)/bad/floorplan.log
+	grep -E "^FAIL SRAM orientation: .*u_particle_sram_0/u_macro R0" $(checks_build)/bad/floorplan.log
 
 # flat timing and skew, one corner and mode a session
 checks_timing_reports := $(foreach corner,$(checks_corners),$(foreach mode,$(checks_modes),$(checks_views)/timing_$(corner)_$(mode).txt))

@@ -141,6 +141,10 @@ foreach sram $srams {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
         # the kit's LEF declares clk a signal pin, and its net reaches every register of the domain
         if {[[$iterm getMTerm] getName] eq "clk"} continue
+        # Write data come from the decoder in the fabric column for every SRAM, and their nets also reach the
+        # other SRAMs' buffers, so they show no side. On the placement of 2bfebee they pulled the mean of
+        # u_particle_sram_1's users 4 um west of its pin edge, while its readers stood east of it.
+        if {[string match {wd_in*} [[$iterm getMTerm] getName]]} continue
         foreach other [[$iterm getNet] getITerms] {
             if {[$other getInst] ne $sram && ![[[$other getInst] getMaster] isBlock]} { lappend users [$other getInst] }
         }

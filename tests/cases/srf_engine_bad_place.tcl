@@ -23,6 +23,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# a particle SRAM turned with its pins away from the leaf expander
+set sram [$block findInst u_particle_sram_0/u_macro]
+$sram setPlacementStatus PLACED
+$sram setOrient R0
+$sram setPlacementStatus LOCKED
+
 # fabric_valid on the north edge
 set bpin [lindex [[$block findBTerm fabric_valid] getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
