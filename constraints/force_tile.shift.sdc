@@ -46,3 +46,7 @@ set_output_delay {*}$outside -min -100 [get_ports {src_out[*] res_out[*] res_out
 # north inputs from the column register, launched on the falling edge as in functional mode
 set_input_delay {*}$outside -clock_fall -max 196 [get_ports {rst_n test_mode}]
 set_input_delay {*}$outside -clock_fall -min -100 [get_ports {rst_n test_mode}]
+
+# scan_en reaches the clock gates' test enable unheld, from the top's buffers, with the budget of a shift hop
+set_input_delay {*}$outside -clock_fall -max 2560 [get_ports scan_en]
+set_input_delay {*}$outside -clock_fall -min -100 [get_ports scan_en]

@@ -45,6 +45,12 @@ set_output_delay {*}$compute_clock -max 2000 $compute_scan_outputs
 set_output_delay {*}$compute_clock -min 0 $compute_scan_outputs
 set_input_delay {*}$fabric_clock -max 2000 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[11]}]
+
+# scan_en is held at the scan flops only, so it reaches the clock gates' test enable in both domains
+set_input_delay {*}$compute_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$compute_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_clock -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric_clock -max 2000 [get_ports {scan_out[11]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[11]}]
 

@@ -22,7 +22,7 @@ input_ns = [-0.1, 0.196]
 
 # shift
 [[timing.port]]
-name = ["src_in*", "res_in", "res_in_valid", "res_out_ready", "scan_in*"]
+name = ["src_in*", "res_in", "res_in_valid", "res_out_ready", "scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [-0.1, 2.56]
 

@@ -94,6 +94,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# scan_en is held at the scan flops only in shift mode, and reaches the clock gates' test enable with the
+# scan inputs' budget
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x128"
 
