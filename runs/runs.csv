@@ -45,3 +45,4 @@ srf_engine-final-32c6109,srf_engine,final,42.9,0.0,1.9,0,,,53402,"release build 
 force_tile-final-release-c5c5366,force_tile,final,3.0,0.0,8.1,0,0,7091,50624,"release build of c5c5366 (make signoff from an empty folder): flow unchanged since 360a681; SIGNOFF PASS force_tile 27 passed, again on the GDS of 8829d4d"
 srf_engine-grt-release-c5c5366,srf_engine,route,0.8,0.0,9.8,0,,,,"release build of c5c5366: 26 BUFx2 hold stages, 11 on west-tile scan inputs and 15 on 13 scan hops with over 70 ps of window; skew as at 8873b44"
 srf_engine-final-release-c5c5366,srf_engine,final,44.6,0.0,6.8,0,0,,53417,"release build of c5c5366: detailed route 0 violations in 4,271 s on 12 threads; sign-off hold +2.0 ps; lvs and drc failed on one M2 wire that the DEF wire-end rewrite dropped from the GDS (mended in 8829d4d)"
+force_tile-outline-112,force_tile,final,2.9,0.0,8.1,0,0,7085,50337,"tile of 5520dfd at 109.296 x 112.1 um and 10% allowance: 60.2% by check-tile_utilization; detailed route 0 violations in 1,655 s"
