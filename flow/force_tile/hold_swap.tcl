@@ -5,6 +5,11 @@ open_corners $::env(BUILD_DIR)/5_2_route.odb $::env(SDC_FILE) 1
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
 }
+
+# Port budgets count from the register at the mean clock arrival, found when the constraints are read, so they are
+# read again over the extracted wires, as sign-off reads them. Read before, they counted from a register 7 ps
+# later at SS on the routed tile of 5520dfd, where src_out[85] read +2.9 ps here and -4.2 ps in sign-off.
+read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 foreach line [corner_timing_lines] {
   puts "hold_swap: before, $line"
