@@ -8,7 +8,9 @@ foreach corner {slow fast} {
 
 # Port budgets count from the register at the mean clock arrival, found when the constraints are read, so they are
 # read again over the extracted wires, as sign-off reads them. Read before, they counted from a register 7 ps
-# later at SS on the routed tile of 5520dfd, where src_out[85] read +2.9 ps here and -4.2 ps in sign-off.
+# later at SS on the routed tile of 5520dfd, where src_out[85] read +2.9 ps here and -4.2 ps in sign-off. They are
+# read again after each round of swaps too: on the tile of ae0448c, the worst setup slack read -1107.6 ps at SS
+# after the hold path swaps, where report_checks found -2.1 ps, and a fresh read gave -2.1 ps again.
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 foreach line [corner_timing_lines] {
@@ -25,17 +27,29 @@ foreach line [corner_timing_lines] {
 set hold_target_ps 8
 set setup_target_ps 3
 swap_launchers hold_swap {^(.*)_(L|R|SL)$} min fast $hold_target_ps R max $setup_target_ps
+read_sdc $::env(SDC_FILE)
 foreach line [corner_timing_lines] {
   puts "hold_swap: after the RVT swaps, $line"
 }
 swap_launchers hold_swap {^(.*)_(L|R|SL)$} max slow 0 SL min $hold_target_ps
+read_sdc $::env(SDC_FILE)
 foreach line [corner_timing_lines] {
   puts "hold_swap: after the SLVT swaps, $line"
 }
 # What hold the launcher swaps leave, on paths from RVT flops or ports, is mended along the data path.
 swap_path_cells hold_swap {^(.*_ASAP7_75t)_(L|R|SL)$} min fast $hold_target_ps R max $setup_target_ps
+read_sdc $::env(SDC_FILE)
 foreach line [corner_timing_lines] {
-  puts "hold_swap: after the path swaps, $line"
+  puts "hold_swap: after the hold path swaps, $line"
+}
+
+# Setup that the launcher swaps leave is mended along the path in the same way, with SLVT cells where hold at FF
+# keeps its target. On the routed tile of ae0448c, bus/phase[0] to bus/src_out[30] read -2.1 ps at SS after the
+# launcher swaps, through a BUFx5 with 46 loads and an AO32x1 on 23 fF of wire.
+swap_path_cells hold_swap {^(.*_ASAP7_75t)_(L|R|SL)$} max slow $setup_target_ps SL min $hold_target_ps
+read_sdc $::env(SDC_FILE)
+foreach line [corner_timing_lines] {
+  puts "hold_swap: after the setup path swaps, $line"
 }
 
 # What the swaps leave is reported, and not repaired here. A buffer ECO with an incremental route was tried on
