@@ -11,10 +11,13 @@ set block [ord::get_db_block]
 # layout of a612dea the flow read +3.4 ps at FF from fabric_data[94] into the fabric FIFO, where sign-off read
 # -1.3 ps.
 set eco_hold_margin 8
-# the routed wires' parasitics, extracted in a session of their own (extract.tcl), which keeps the router's patches
+# The routed wires' parasitics are extracted in a session of their own (extract.tcl), which keeps the router's
+# patches. The constraints are read again over them, since the port budgets count from the register at the mean
+# clock arrival, found when they are read; after threshold swaps a stale read of the worst slack was also seen.
 proc read_routed {title} {
-    global build
+    global build sdc_file
     foreach corner {ss ff} { read_spef -corner $corner $build/5_route_rc.spef }
+    read_sdc $sdc_file
     report_corners $title
 }
 proc misses {} {
@@ -39,6 +42,7 @@ swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} min ff $eco_hold_margin R max 3
 # Setup that the launcher swaps leave is mended the same way, with SLVT cells where hold at FF keeps the margin: the
 # global route of the tree of inverter pairs left -11.8 ps at SS on the config registers' clock-gate enables.
 swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
+read_sdc $sdc_file
 report_corners "eco, after the swaps"
 
 # What the swaps leave is reported, and not repaired here: a buffer ECO with an incremental route on the routed

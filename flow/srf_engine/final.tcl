@@ -18,6 +18,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 file delete srf_engine.totCap
 foreach corner {ss ff} { read_spef -corner $corner $build/6_final.spef }
+
+# The port budgets count from the register at the mean clock arrival, found when the constraints are read, so they
+# are read again over the extracted wires, as sign-off reads them.
+read_sdc $sdc_file
 report_corners "final"
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
