@@ -16,3 +16,4 @@ Nunki-SRF
    verification
    design_review
    checks
+   integration
