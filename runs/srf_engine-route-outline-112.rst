@@ -47,3 +47,27 @@ route is not used on routed databases (it left shorts that the router did not re
 to be taken up at their source: the clock estimate of the long branches at the global route, which the top's
 balance and the hold stages rely on, and the hold stages' 35 ps target at the tile scan inputs, which this
 difference used up.
+
+Flat timing and skew
+--------------------
+
+``make check-flat_timing check-clock_skew`` on this top and the tile of ae0448c (both netlists and SPEFs in one
+``sta`` per corner and mode)::
+
+    flat_timing: SS func setup worst -2.1 ps at g_column[2].u_tile_north/bus/src_out[30]$_DFF_N_/D FAIL
+    flat_timing: FF func hold worst -1.5 ps at u_fabric_fifo/g_entry[7].value[63]$_DFF_P_/D FAIL
+    flat_timing: FF func 20 hold hops, worst 7.3 ps from top to g_column[0].u_tile_north
+    clock_skew: SS spread 118.0 ps over 97154 registers, 781.8 ps at u_walk/sum_payload[81]$_DFF_P_/CLK to 899.8 ps at g_column[3].u_tile_north/bus/src_out[7]$_DFF_N_/CLK, limit 100 ps FAIL
+    clock_skew: SS top 8906 registers from 781.8 to 840.4 ps
+    clock_skew: SS g_column[2].u_tile_north 7354 registers from 821.8 to 865.2 ps
+    clock_skew: SS g_column[3].u_tile_north 7354 registers from 854.5 to 899.8 ps
+    clock_skew: FF spread 79.1 ps over 97154 registers, limit 100 ps PASS
+
+The setup miss is the tile's own (the tile of a64d819 mends it). The skew at SS has a cause that the top's
+flow cannot see. The top counts a tile's registers at its clock pin plus the insertion that the tile's view
+gives, 256.9 ps at SS, the middle of the view's least and greatest clock tree paths. Flat timing finds the tiles'
+registers about 35 to 40 ps later than that: column 3's pins read 840.2 ps in the top's own report, and its
+registers 854.5 to 899.8 ps flat. The view is written with no transition on the tile's clock pin, where the top's
+column driver gives a real one. The top's balance therefore holds its own registers about 40 ps ahead of the
+tiles, and the columns' routed spread (821.8 to 854.5 ps at the first register) comes on top. The view's
+insertion must include the transition that the top gives, or the top must balance against flat arrivals.

@@ -29,9 +29,12 @@ model check within 2.0 ps at SS and 1.0 ps at FF.
 Detailed routing ends with 0 violations. The final report reads setup +69.4 ps at SS and hold **-4.2 ps at FF**,
 on the scan inputs of the west tiles and one column reset tap, after the ECO's threshold swaps. The clock came out
 60 to 90 ps earlier on the routed wires than the global route estimated, and the top's registers 24 ps ahead of
-the tiles, which the hold stages at the tile inputs did not allow for. Its sign-off at this outline has not finished within this working build.
+the tiles, which the hold stages at the tile inputs did not allow for. Flat timing of both levels reads 118.0 ps of skew at SS: the
+tile's view gives an insertion about 40 ps short of the tiles' registers in flat timing, because it is written
+without the transition that the top drives into the tile's clock pin, so the top balances its registers against
+too early a target. The top's sign-off at this outline had not finished when these figures were committed.
 
-**Open** (`signoff/pending`): hold at FF at the top; the recorded figures of both levels, which the closing
+**Open** (`signoff/pending`): hold at FF at the top and in flat timing; skew at SS in flat timing; the recorded figures of both levels, which the closing
 `make signoff` of this outline replaces; that closing run itself, with `make views`, `make release` and the
 figures of record. The RTL is frozen at 0bbc634.
 
@@ -39,10 +42,10 @@ figures of record. The RTL is frozen at 0bbc634.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.5 ps; top +69.4 ps; flat timing not yet read on these builds | tile sign-off (a64d819); top final report (1b3518c); `make checks` |
-| hold at SS and FF | 8 ps uncertainty | tile +8.0 ps at FF; **top -4.2 ps at FF**; flat timing not yet read | same |
+| compute clock, setup at SS | 943 ps, 5% derates, 25 ps uncertainty | tile +3.5 ps; top +69.4 ps; flat -2.1 ps, the tile's own path that a64d819 mends | tile sign-off (a64d819); top final report (1b3518c); `make checks` |
+| hold at SS and FF | 8 ps uncertainty | tile +8.0 ps at FF; **top -4.2 ps at FF**; **flat -1.5 ps at FF** (fabric FIFO), every hold hop passes (7.3 ps) | same |
 | fabric ports | 500 ps in, 560 ps out on fab_clk, from the mean arrival | constrained; `signoff --early` passes sdc, constrained and exceptions | `make ci` |
-| clock skew | at most 100 ps over the compute domain, tiles included | not yet read on these builds; the top's own measure, tiles at their view, 60.5 ps at SS and 67.3 ps at FF | `make checks` on the working builds |
+| clock skew | at most 100 ps over the compute domain, tiles included | **118.0 ps at SS**, 79.1 ps at FF, flat; the top's own measure, tiles at their view, 60.5 ps and 67.3 ps | `make checks` on the working builds |
 | die area | at most 231,000 um2 | 956.448 x 239.220 um, 228,801 um2 | top floorplan check (1b3518c) |
 | die aspect | 3.6 to 4.4 | 4.00 | top floorplan check (1b3518c) |
 | tile utilization | 60%, 59% to 61% | 60.2% | `make checks`, tile of ae0448c |
