@@ -114,6 +114,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 unset_timing_derate
+# The tile's models are written at the clock edge that the top delivers to core_clk, so its own timing takes it too.
+if {$model_cell eq "force_tile"} {
+  source flow/force_tile/view_clock.tcl
+  set_input_transition [dict get $clock_pin_transition [dict get {SS WC FF BC} $corner]] [get_ports core_clk]
+}
 
 foreach supply {VDD VSS} {
   if {![regexp "pin\\s*\\(\\s*\"?$supply\"?\\s*\\)" [join $lines \n]]} {

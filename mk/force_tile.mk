@@ -83,7 +83,7 @@ force_tile-ci: force_tile-global
 
 # clock tree, routing and views
 force_tile_backend := flow/force_tile/open_corners.tcl flow/force_tile/settings.tcl flow/force_tile/reports.tcl
-force_tile_views := force_tile.lef force_tile_ss.lib force_tile_ff.lib force_tile_tt.lib
+force_tile_views := force_tile.lef force_tile_ss.lib force_tile_ff.lib force_tile_tt.lib force_tile_ss.clock force_tile_ff.clock force_tile_tt.clock
 
 # output, script, further inputs; detailed routing runs past the hour that the placement stages get, on 8 threads
 define force_tile_routing
@@ -95,11 +95,11 @@ endef
 define force_tile_write_views
 	$(call force_tile_openroad,$(1)/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/$(2) flow/common/uncovered.tcl) \
 		VIEW_DATABASE=$(2) VIEW_LEF=$(1)/force_tile.lef
-	$(call force_tile_openroad,$(1)/force_tile_ss.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
+	$(call force_tile_openroad,$(1)/force_tile_ss.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=WC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ss.lib
-	$(call force_tile_openroad,$(1)/force_tile_ff.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
+	$(call force_tile_openroad,$(1)/force_tile_ff.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=BC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ff.lib
-	$(call force_tile_openroad,$(1)/force_tile_tt.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend)) \
+	$(call force_tile_openroad,$(1)/force_tile_tt.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=TC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_tt.lib
 endef
 

@@ -36,7 +36,9 @@ srf_engine_route_threads := 12
 srf_engine_signoff_jobs := 8
 srf_engine_gui = SRF_ENGINE_BUILD=$(srf_engine_build) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -gui
-srf_engine_late := flow/srf_engine/corners.tcl $(SRF_ENGINE_TILE_LIB_FAST)
+# the clock window that the tile's flow writes beside each of its views, which the tree balances against
+srf_engine_tile_windows = $(wildcard $(basename $(SRF_ENGINE_TILE_LIB)).clock $(basename $(SRF_ENGINE_TILE_LIB_FAST)).clock)
+srf_engine_late = flow/srf_engine/corners.tcl $(SRF_ENGINE_TILE_LIB_FAST) $(srf_engine_tile_windows)
 srf_engine_common := flow/srf_engine/settings.tcl constraints/srf_engine.func.sdc $(SRF_ENGINE_TILE_LEF) $(SRF_ENGINE_TILE_LIB)
 
 # output, script, further inputs, threads if not the usual

@@ -70,7 +70,7 @@ $(VIEWS_OUT)/force_tile/force_tile_%.lib: $(VIEWS_BUILD)/force_tile/force_tile_%
 	cp $< $@
 
 $(VIEWS_OUT)/force_tile/force_tile_%_latency.sdc: $(VIEWS_BUILD)/force_tile/6_final.odb $(VIEWS_BUILD)/force_tile/6_final.spef \
-		constraints/force_tile.func.sdc flow/views/corner.tcl checks/libraries.tcl
+		constraints/force_tile.func.sdc flow/views/corner.tcl checks/libraries.tcl flow/force_tile/view_clock.tcl
 	@mkdir -p $(@D) $(views_logs)
 	VIEW_CORNER=$(call views_corner,$*) VIEW_DATABASE=$< VIEW_SPEF=$(word 2,$^) VIEW_SDC=constraints/force_tile.func.sdc \
 		VIEW_LATENCY=$@ $(views_openroad) flow/views/corner.tcl \

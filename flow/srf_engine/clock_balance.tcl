@@ -118,17 +118,22 @@ dict for {driver sinks} $leaves {
     if {$late > $balance_tolerance} { puts [format "clock_balance: leaf %s late by %.1f ps" $driver $late] }
 }
 
-# the top's registers against the tiles' registers, by delay pairs ahead of the earlier side's last inverters
-set difference [tap_lead clock_balance]
+# the top's registers against the tiles' registers, by delay pairs ahead of the earlier side's last inverters. The
+# detailed routes bring the top's registers further forward than the tiles' pins: on the layout of 1b3518c the
+# top's registers came 75 to 88 ps earlier routed than on the global route at SS and the tiles' pins 61 to 62 ps,
+# so the top's registers are set that much later here, less a margin for another layout.
+set route_advance 15.0
+proc route_lead {} { expr {[tap_lead clock_balance] - $::route_advance} }
+set difference [route_lead]
 if {$difference > 0} {
     level "column taps" {
-        set lead [tap_lead clock_balance]
+        set lead [route_lead]
         set found {}
         foreach driver [dict keys $column_groups] { dict set found $driver $lead }
         set found
     }
 } else {
-    level "top tap" { dict create [$top_tap getName] [expr {-[tap_lead clock_balance]}] }
+    level "top tap" { dict create [$top_tap getName] [expr {-[route_lead]}] }
 }
 
 # Each column's register chain against the tiles' mean, at both corners and both ways. A chain is a string of 13

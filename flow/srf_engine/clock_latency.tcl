@@ -48,22 +48,34 @@ proc clock_sinks {port} {
     return $groups
 }
 
-# min, mean and max latency of each group at one corner, for the clock of the port of the same name
+# min, mean and max latency of each group at one corner, for the clock of the port of the same name. A tile's
+# registers count from its pin's arrival plus the least and the greatest of its clock window, and its mean is the
+# window's midpoint.
 proc clock_latencies {clock corner} {
-    global tile_insertion
+    global tile_insertion tile_window
     sta::worst_slack_cmd max
     set found {}
     dict for {group names} [clock_sinks $clock] {
         set times {}
+        set lows {}
+        set highs {}
         foreach name $names {
             set time [clock_arrival [get_pins $name] $corner [expr {$group eq "falling" ? "fall" : "rise"}] $clock]
             if {$time eq ""} { error "clock_latencies: no clock arrival at $name" }
-            if {$group eq "tiles"} { set time [expr {$time + [dict get $tile_insertion $corner]}] }
+            if {$group eq "tiles"} {
+                lassign [dict get $tile_window $corner] least greatest
+                lappend lows [expr {$time + $least}]
+                lappend highs [expr {$time + $greatest}]
+                set time [expr {$time + [dict get $tile_insertion $corner]}]
+            } else {
+                lappend lows $time
+                lappend highs $time
+            }
             lappend times $time
         }
         if {![llength $times]} continue
-        dict set found $group [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            [tcl::mathfunc::max {*}$times] [llength $times]]
+        dict set found $group [list [tcl::mathfunc::min {*}$lows] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::max {*}$highs] [llength $times]]
     }
     return $found
 }

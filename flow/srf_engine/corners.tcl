@@ -60,24 +60,38 @@ set balance_tolerance 10.0
 # the same load, so 80 ps at SS leaves about 8 ps.
 set clock_slew_limit 80.0
 
-# The tile's clock insertion at its registers, in ps, is what the top balances against. Its view gives it as the
-# clock pin's min and max clock tree path, and the midpoint of the rising pair is taken. The placeholder view has
-# no registers, so it counts as zero.
-proc clock_insertion {file} {
+# The tile's clock insertion at its registers, in ps, is what the top balances against: the midpoint of the window
+# of its registers' late clock arrivals, which the tile's flow writes beside each timing view at the edge that the
+# top delivers to core_clk (the view's .clock file). Flat timing measures the skew over the same late arrivals.
+# The view's own clock tree paths are no such window: the top of 1b3518c balanced on the midpoint of their rising
+# pair, 221.9 ps at SS, where the tiles' registers sat 236 to 280 ps after their pins in flat timing, and its own
+# registers came out 40 ps ahead of the tiles. The placeholder view has no registers, so it counts as zero.
+proc clock_window {file} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    if {![string match *_clock_tree_path* $text]} { return 0.0 }
-    set figures {}
-    foreach side {min max} {
-        set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
-        if {![regexp $pattern $text -> figure]} { error "clock_insertion: no rising $side clock tree path in $file" }
-        lappend figures $figure
+    if {![string match *_clock_tree_path* $text]} { return {0.0 0.0} }
+    set window [file rootname $file].clock
+    if {![file exists $window]} { error "clock_window: $file has no clock window beside it ($window)" }
+    set channel [open $window]
+    set line [string trim [read $channel]]
+    close $channel
+    if {![regexp {^core_clk \S+ transition [0-9.]+ ps late arrival least ([0-9.]+) ps greatest ([0-9.]+) ps registers [1-9][0-9]*$} \
+        $line -> least greatest]} {
+        error "clock_window: $window reads '$line'"
     }
-    return [expr {([lindex $figures 0] + [lindex $figures 1]) / 2}]
+    return [list $least $greatest]
+}
+proc clock_insertion {file} {
+    lassign [clock_window $file] least greatest
+    return [expr {($least + $greatest) / 2}]
 }
 set tile_insertion {}
-dict for {corner file} $tile_libs { dict set tile_insertion $corner [clock_insertion $file] }
+set tile_window {}
+dict for {corner file} $tile_libs {
+    dict set tile_window $corner [clock_window $file]
+    dict set tile_insertion $corner [clock_insertion $file]
+}
 
 # timing repair
 set hold_margin 10

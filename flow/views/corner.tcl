@@ -27,6 +27,11 @@ proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+# the tile's clock pin gets the edge that the top delivers, at which its own flow writes its models
+if {$design eq "force_tile"} {
+  source flow/force_tile/view_clock.tcl
+  set_input_transition [dict get $clock_pin_transition [dict get {SS WC FF BC} $corner]] [get_ports core_clk]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
