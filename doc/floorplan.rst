@@ -169,7 +169,13 @@ about 40 ps behind the rising-edge ones. Through like inverters the two edges ta
 even. An inverter on each corner keeps the router from cutting a folded branch short. The branches differ by a
 pair or two, and each column is then levelled with the latest column at SS by delay pairs ahead of its tap.
 
-The top's registers and SRAMs are balanced against the routed tile's insertion delay. The top tap drives two
+The top's registers and SRAMs are balanced against the routed tile's clock window: the earliest and the latest
+late arrival of the tile's registers after its pin, which the tile's view stage writes beside each timing view
+(``force_tile_ss.clock``, ``force_tile_ff.clock``) at the edge that the top delivers to ``core_clk``, 35 ps at SS
+and 19 ps at FF. On the tile of a64d819 that window is 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF. Flat
+timing measures skew over the same late arrivals. The view's own clock tree paths are no such window (their rising
+pair read 202.6 and 241.3 ps at SS on the same tile with an ideal edge), and the top of 1b3518c, balanced on their
+midpoint, clocked its registers about 40 ps ahead of the tiles, 118.0 ps of skew at SS in flat timing. The top tap drives two
 inverter pairs, one for the clock gates' clock pins and one for the ungated registers, because the tree builder
 takes a gate for a plain sink and the registers behind a gate then arrive one gate and one sub-tree later (40 to
 70 ps at SS on the first tree). The ungated registers' pair gets delay pairs ahead of it up to the gated
@@ -178,7 +184,18 @@ ahead of its clock pin. A gate whose registers still arrive late, behind a deep 
 onto the top tap's own net and is delayed back into line the same way. The tree builder's leaves still spread about 60 ps, so every leaf whose registers arrive
 early against the top's mean gets delay pairs ahead of its driver. Each SRAM clock pin has a driver of its own
 beside the nearest leaf of the register tree, since the macro's pin load on a leaf net made that leaf's registers
-20 to 35 ps late. The skew limit over the compute domain, tiles included, is 100 ps, and 60 ps is planned.
+20 to 35 ps late. The global route stage sets the top's registers 15 ps after the tiles, since the detailed
+routes bring them further forward than the tiles' pins (75 to 88 ps against 61 to 62 ps at SS on the layout of
+1b3518c).
+
+The routed wires do not keep the global route's balance, so the ECO stage levels the compute clock once more on
+the extracted parasitics (``flow/srf_engine/clock_level.tcl``) by threshold swaps of tree cells, which keep every
+footprint and wire. At the corner with the wider spread, one inverter or buffer above the earliest sink takes the
+next slower flavour (LVT to RVT, SLVT to LVT), or one above the latest sink the next faster one, always the cell
+nearest the root whose sinks all stay at least 4 ps clear of the other end; a swap stays only if neither corner's
+spread grows. It stops at 70 ps. On the routed top of 1b3518c it took the spread from 122.4 to 69.8 ps at SS and
+from 76.0 to 69.8 ps at FF with 31 swaps in 57 trials, in 11 minutes. The skew limit over the compute domain,
+tiles included, is 100 ps.
 ``fab_clk`` stays in the fabric column and needs no trunk.
 
 Scan chains

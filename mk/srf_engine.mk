@@ -108,10 +108,12 @@ srf_engine-global-route: srf_engine-cts
 srf_engine-route: srf_engine-global-route
 	$(call srf_engine_step,5_route.odb,flow/srf_engine/detail_route.tcl,$(srf_engine_build)/5_1_global_route.odb $(srf_engine_late),$(srf_engine_route_threads))
 	$(call srf_engine_step,5_route_rc.spef,flow/srf_engine/extract.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_late),$(srf_engine_route_threads))
-	$(call srf_engine_step,5_2_eco.odb,flow/srf_engine/eco.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_build)/5_route_rc.spef flow/common/flop_swap.tcl $(srf_engine_late),$(srf_engine_route_threads))
+	$(call srf_engine_step,5_2_eco.odb,flow/srf_engine/eco.tcl,$(srf_engine_build)/5_route.odb $(srf_engine_build)/5_route_rc.spef flow/common/flop_swap.tcl \
+		flow/srf_engine/clock_latency.tcl flow/srf_engine/clock_level.tcl constraints/srf_engine.shift.sdc $(srf_engine_late),$(srf_engine_route_threads))
 
 srf_engine-final: srf_engine-route
-	$(call srf_engine_step,6_final.spef,flow/srf_engine/final.tcl,$(srf_engine_build)/5_2_eco.odb flow/srf_engine/clock_latency.tcl $(srf_engine_late))
+	$(call srf_engine_step,6_final.spef,flow/srf_engine/final.tcl,$(srf_engine_build)/5_2_eco.odb flow/srf_engine/clock_latency.tcl \
+		constraints/srf_engine.shift.sdc $(srf_engine_late))
 	@$(srf_engine_stage) $(srf_engine_build)/6_final_layout.png $(srf_engine_build)/6_final.odb flow/srf_engine/image.tcl -- \
 		sh -c 'IMAGE_STAGE=6_final $(srf_engine_gui) flow/srf_engine/image.tcl < /dev/null > $(srf_engine_build)/logs/6_final_layout.log 2>&1'
 	$(call srf_engine_step,power_check.txt,flow/srf_engine/power_check.tcl,$(srf_engine_build)/power_sources.toml signoff/srf_engine.toml)

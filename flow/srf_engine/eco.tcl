@@ -1,4 +1,5 @@
 source flow/srf_engine/corners.tcl
+source flow/srf_engine/clock_latency.tcl
 source flow/common/flop_swap.tcl
 read_corners 5_route
 set_dont_use $dont_use_cells
@@ -31,6 +32,13 @@ proc misses {} {
 }
 read_routed "eco, routed"
 
+set shift_sdc_file constraints/srf_engine.shift.sdc
+
+# the compute clock levelled first, since its swaps move every hold and setup figure below
+source flow/srf_engine/clock_level.tcl
+level_clock
+report_corners "eco, clock levelled"
+
 # The swaps need no new wires: the launching flop of a hold miss at FF takes the RVT cell of its
 # footprint where setup at SS keeps 3 ps, and that of a setup miss at SS the SLVT cell where hold at FF keeps the
 # margin. The scan flops are barred from the resizer, which cannot make these swaps.
@@ -44,6 +52,80 @@ swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} min ff $eco_hold_margin R max 3
 swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
 read_sdc $sdc_file
 report_corners "eco, after the swaps"
+
+# A hold miss from a port whose data path has no cell left to slow is mended at the capture register's clock
+# branch, on clocks other than the levelled compute clock: its buffers and gates take the next faster flavour one at
+# a time from the register up, and a swap stays if the register's hold slack grows, the worst hold slack at FF does
+# not shrink (or stays above the margin) and setup at SS keeps 3 ps. On the routed top of 1b3518c fabric_data[63]
+# missed hold by 1.4 ps at FF into the FIFO's entry 7, through one RVT buffer, since that entry's gated branch came
+# 27 ps after the register at fab_clk's mean arrival, from which the port budgets count. The swaps took it to
+# +1.3 ps with 40 cells; the budgets' reference moves with them, so they gain less than their own step.
+proc clock_branch {net} {
+    set cells {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} break
+        lappend cells $inst
+        set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
+}
+proc swap_capture_clocks {prefix clocks limit} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 100 -endpoint_path_count 1 -slack_max $limit] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint is_port]} continue
+        if {[get_name [get_property $path endpoint_clock]] ni $clocks} continue
+        set clock_pin [[sta::sta_to_db_inst [$endpoint instance]] findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        lappend ends [list [get_full_name $endpoint] [clock_branch [$clock_pin getNet]]]
+    }
+    set kept 0
+    set back 0
+    foreach end $ends {
+        lassign $end endpoint cells
+        foreach inst $cells {
+            if {[get_property [get_pins $endpoint] slack_min] >= $limit} break
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem flavour]} continue
+            set end_before [get_property [get_pins $endpoint] slack_min]
+            set worst_before [sta::worst_slack_scene ff min]
+            replace_cell [$inst getName] ${stem}_[expr {$flavour eq "R" ? "L" : "SL"}]
+            set worst_after [sta::worst_slack_scene ff min]
+            if {[get_property [get_pins $endpoint] slack_min] > $end_before + 0.1 && \
+                ($worst_after >= $worst_before - 0.01e-12 || $worst_after * 1e12 >= $limit) && \
+                [sta::worst_slack_scene ss max] * 1e12 >= 3} {
+                incr kept
+            } else {
+                replace_cell [$inst getName] $master
+                incr back
+            }
+        }
+    }
+    puts "$prefix: $kept clock cells faster at [llength $ends] hold misses of $clocks in ff, $back put back"
+}
+swap_capture_clocks eco fab_clk $eco_hold_margin
+read_sdc $sdc_file
+report_corners "eco, after the clock swaps"
+
+# Hold in shift mode, where the clock gates' test enables hold them open and the port budgets count from another
+# mean arrival: flat timing of the layout of 1b3518c read -1.5 ps at FF in shift at the fabric FIFO's last entry,
+# fed from fabric_data, and the functional constraints alone do not show every such miss. The same path swaps mend
+# what they can under the shift constraints, guarded by setup in that mode, and the functional constraints are then
+# read again and their setup mended.
+read_sdc $shift_sdc_file
+report_corners "eco, shift mode"
+swap_path_cells eco-shift {^(.*_ASAP7_75t)_(L|R|SL)$} min ff $eco_hold_margin R max 3
+read_sdc $sdc_file
+swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
+read_sdc $shift_sdc_file
+report_corners "eco, shift mode after the swaps"
+read_sdc $sdc_file
+report_corners "eco, functional mode after the swaps"
 
 # What the swaps leave is reported, and not repaired here: a buffer ECO with an incremental route on the routed
 # tile left the database full of shorts that the router did not report, so the routed wires are never touched.

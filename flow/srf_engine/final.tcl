@@ -29,3 +29,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latencies core_clk
 report_clock_latencies fab_clk
 report_design_area
+
+# shift mode, in which the clock gates are held open and the port budgets count from another mean arrival
+read_sdc constraints/srf_engine.shift.sdc
+report_corners "final, shift mode"
+report_checks -path_delay min -format end -group_path_count 5
