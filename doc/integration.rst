@@ -313,7 +313,12 @@ pin order                   the pin-order view described under Pins
 =========================== ===================================================================================
 
 The timing models are written without the driving cell of the constraints, because the model would otherwise
-count that cell into every arc. The chip times its own drivers up to the pins.
+count that cell into every arc. The chip times its own drivers up to the pins. The tile's models are the exception
+for its clock: they take a 35 ps edge at ``core_clk`` at SS and 19 ps at FF, the edge that the top's column
+drivers deliver, since the insertion inside the tile grows with that edge. Beside each tile model the tile's flow
+writes its registers' clock window (``force_tile_ss.clock``, ``force_tile_ff.clock``): the least and the greatest
+late clock arrival after the pin, 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF on the tile of a64d819,
+against which the top balances its own registers.
 
 Layout checks
 -------------
