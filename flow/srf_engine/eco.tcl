@@ -53,10 +53,10 @@ swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
 read_sdc $sdc_file
 report_corners "eco, after the swaps"
 
-# A hold miss from a port whose data path has no cell left to slow is mended at the capture register's clock
-# branch, on clocks other than the levelled compute clock: its buffers and gates take the next faster flavour one at
-# a time from the register up, and a swap stays if the register's hold slack grows, the worst hold slack at FF does
-# not shrink (or stays above the margin) and setup at SS keeps 3 ps. On the routed top of 1b3518c fabric_data[63]
+# A hold miss whose data path has no cell left to slow is mended at the capture register's clock branch: its
+# buffers, inverters and gates take the next faster flavour one at a time from the register up, and a swap stays if
+# the register's hold slack grows, the worst hold slack at FF does not shrink (or stays above the margin) and setup
+# at SS keeps 3 ps. On the routed top of 1b3518c fabric_data[63]
 # missed hold by 1.4 ps at FF into the FIFO's entry 7, through one RVT buffer, since that entry's gated branch came
 # 27 ps after the register at fab_clk's mean arrival, from which the port budgets count. The swaps took it to
 # +1.3 ps with 40 cells; the budgets' reference moves with them, so they gain less than their own step.
@@ -74,7 +74,7 @@ proc clock_branch {net} {
     }
     return $cells
 }
-proc swap_capture_clocks {prefix clocks limit} {
+proc swap_capture_clocks {prefix clocks limit {guard {expr 1}}} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 100 -endpoint_path_count 1 -slack_max $limit] {
         set endpoint [get_property $path endpoint]
@@ -98,7 +98,7 @@ proc swap_capture_clocks {prefix clocks limit} {
             set worst_after [sta::worst_slack_scene ff min]
             if {[get_property [get_pins $endpoint] slack_min] > $end_before + 0.1 && \
                 ($worst_after >= $worst_before - 0.01e-12 || $worst_after * 1e12 >= $limit) && \
-                [sta::worst_slack_scene ss max] * 1e12 >= 3} {
+                [sta::worst_slack_scene ss max] * 1e12 >= 3 && [uplevel #0 $guard]} {
                 incr kept
             } else {
                 replace_cell [$inst getName] $master
@@ -109,6 +109,12 @@ proc swap_capture_clocks {prefix clocks limit} {
     puts "$prefix: $kept clock cells faster at [llength $ends] hold misses of $clocks in ff, $back put back"
 }
 swap_capture_clocks eco fab_clk $eco_hold_margin
+# The compute clock's own capture branches take the same swaps where the levelled spread stays within the target,
+# or within what the levelling left: the routed top of 4814378 kept -2.8 ps at FF into column 3's reset tap, whose
+# launching register shares the column's branch down to the tap and whose capture branch is a chain of sixteen
+# LVT delay pairs.
+set level_widest_now [level_widest [level_windows]]
+swap_capture_clocks eco core_clk $eco_hold_margin {expr {[level_widest [level_windows]] <= max($level_target, $level_widest_now) + 0.05}}
 read_sdc $sdc_file
 report_corners "eco, after the clock swaps"
 
