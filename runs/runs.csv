@@ -48,3 +48,4 @@ srf_engine-final-release-c5c5366,srf_engine,final,44.6,0.0,6.8,0,0,,53417,"relea
 force_tile-outline-112,force_tile,final,2.9,0.0,8.1,0,0,7085,50337,"tile of 5520dfd at 109.296 x 112.1 um and 10% allowance: 60.2% by check-tile_utilization; detailed route 0 violations in 1,655 s"
 force_tile-signoff-a64d819,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"working folder, global route of ae0448c, hold-swap stage of a64d819: sign-off passes all but record (figures recorded at the 126 um outline); model check within 2.0 ps"
 srf_engine-route-outline-112,srf_engine,final,69.4,0.0,-4.2,0,0,,,"working folder, top of 1b3518c at 956.448 x 239.220 um: detailed route 0 violations in 7,734 s on 12 threads; hold at FF -4.2 ps after the ECO swaps on west-tile scan inputs; clock 60 to 90 ps earlier routed than at the global route"
+srf_engine-levelled-420fbc0,srf_engine,final,26.9,0.0,7.7,0,0,,53187,"working folder, synthesis to detailed route at 4814378 (tiles balanced on their late clock window), ECO and final at 420fbc0 (routed levelling, capture-clock swaps): detailed route 0 violations in 7,714 s on 12 threads; flat skew 69.4 ps at SS, flat setup -13.5 ps into g_column[0]"

@@ -53,6 +53,57 @@ swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
 read_sdc $sdc_file
 report_corners "eco, after the swaps"
 
+# Setup into the tiles' inputs keeps a margin for what the tiles' models leave out: their setup arcs carry no
+# derate, where flat timing derates the tile's own data path late and its clock early. On the routed top of 420fbc0
+# the top's timing read +38.2 ps at SS into g_column[0].u_tile_south/src_in[115] and flat timing -13.5 ps on the
+# same path, through an RVT INVx1 of 156 ps that drives the pin. The cells on such paths take SLVT where hold at FF
+# keeps the margin.
+set eco_tile_setup_margin 55
+proc swap_tile_input_paths {margin} {
+    global eco_hold_margin tile_master
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] }
+        }
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -to $pins -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            lappend cells [[sta::sta_to_db_inst [$pin instance]] getName]
+        }
+        lappend ends [list [get_full_name [get_property $path endpoint]] $cells]
+    }
+    set kept 0
+    set back 0
+    foreach end $ends {
+        lassign $end endpoint cells
+        foreach name $cells {
+            if {[get_property [get_pins $endpoint] slack_max] >= $margin} break
+            set inst [$block findInst $name]
+            set master [$inst getMaster]
+            if {![regexp {^(.*_ASAP7_75t)_(L|R)$} [$master getName] -> stem old]} continue
+            replace_cell $name ${stem}_SL
+            if {[flop_output_slack $inst min] < $eco_hold_margin} {
+                replace_cell $name [$master getName]
+                incr back
+            } else {
+                incr kept
+            }
+        }
+    }
+    set left [llength [lsearch -all -inline [lmap end $ends {expr {[get_property [get_pins [lindex $end 0]] slack_max] < $margin}}] 1]]
+    puts "eco: $kept cells to SLVT on [llength $ends] paths into tile inputs under $margin ps at ss, $back put back for min, $left still under"
+}
+swap_tile_input_paths $eco_tile_setup_margin
+read_sdc $sdc_file
+report_corners "eco, after the tile input swaps"
+
 # A hold miss whose data path has no cell left to slow is mended at the capture register's clock branch: its
 # buffers, inverters and gates take the next faster flavour one at a time from the register up, and a swap stays if
 # the register's hold slack grows, the worst hold slack at FF does not shrink (or stays above the margin) and setup
