@@ -35,7 +35,7 @@ check (1.4 ps at SS, 0.9 ps at FF). `signoff run signoff/srf_engine.toml` on thi
 Flat timing of both levels reads 69.4 ps of skew at SS (118.0 ps on the top of 1b3518c), since the top now
 balances against the tiles' late clock window. It misses setup at SS by **13.5 ps** on the hop from the top into the
 west tiles, where the top's own timing reads +38.2 ps: the tile's model carries its setup arcs without the
-derates that flat timing applies inside the tile. Hold passes flat at both corners and modes (worst 3.7 ps at FF). The ECO stage now keeps 55 ps of margin on setup into tile inputs; on a copy of this routed top (ECO of the next commit) flat setup at SS reads +8.1 ps. The flat skew at FF was not read, since `make checks` stops at the flat timing failure.
+derates that flat timing applies inside the tile. Hold passes flat at both corners and modes (worst 3.7 ps at FF). The ECO stage now keeps 55 ps of margin on setup into tile inputs; on a copy of this routed top, with the ECO stage as committed now, flat setup at SS reads +8.1 ps. The flat skew at FF was not read, since `make checks` stops at the flat timing failure.
 
 **Open** (`signoff/pending`): flat setup into the west tiles (mended on a copy, not yet in a full build); one slew pin at SS at the top; the recorded figures of both levels, which the
 closing `make signoff` of this outline replaces; that closing run itself, with `make views`, `make release` and the
