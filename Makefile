@@ -53,15 +53,26 @@ ci-floorplan-bad: force_tile-placed
 	grep '^FAIL ' build/force_tile/bad/check.log
 	grep -E 'check_floorplan: [1-9][0-9]* of [0-9]+ checks failed' build/force_tile/bad/check.log
 
-# every level to GDS, then the sign-off command on each, then the project's own scripts on good and bad inputs.
+# every level to GDS, then the sign-off command on each, and the project's own scripts on good and bad inputs.
 # The tile is built first in a make of its own, so that the top reads the views that it wrote; the tile's sign-off
-# then runs beside the top's flow. A failing verdict does not stop the steps after it, and fails the whole at the
-# end. The sign-off runs write their figures to runs/signoff.csv, against which a release compares them.
+# then runs beside the top's flow, and the project's checks beside the top's sign-off once the top is built. A
+# failing verdict does not stop the steps after it, and fails the whole at the end. The sign-off runs write their
+# figures to runs/signoff.csv, against which a release compares them.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory force_tile-final || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 force_tile-signoff srf_engine-signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 force_tile-signoff srf_engine-closing || status=1; \
+	exit $$status
+
+.PHONY: srf_engine-closing checks-all
+srf_engine-closing:
+	$(MAKE) --no-print-directory srf_engine-final
+	$(MAKE) --no-print-directory -k -j 2 srf_engine-signoff checks-all
+
+checks-all:
+	status=0; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-bad || status=1; \
 	exit $$status
 
 release:

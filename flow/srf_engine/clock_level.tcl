@@ -164,6 +164,7 @@ proc level_clock {} {
                 incr attempts
                 incr tried
                 set before [level_widest $windows]
+                set slew [output_slew [[ord::get_db_block] findInst $cell]]
                 set old [level_swap $cell $step]
                 set after_windows [level_windows]
                 set after [level_widest $after_windows]
@@ -173,7 +174,8 @@ proc level_clock {} {
                 set inwards [expr {$step * ([lindex [dict get $after_windows $corner $sink] $side] - [lindex [dict get $windows $corner $sink] $side])}]
                 set held [expr {[lindex [level_spread $after_windows ss] 0] <= [lindex [level_spread $windows ss] 0] + 0.05 && \
                     [lindex [level_spread $after_windows ff] 0] <= [lindex [level_spread $windows ff] 0] + 0.05}]
-                if {$after < $before - 0.2 || ($held && $inwards > 0.5)} {
+                if {($after < $before - 0.2 || ($held && $inwards > 0.5)) && \
+                    [slew_held [[ord::get_db_block] findInst $cell] $slew]} {
                     set windows $after_windows
                     incr swaps
                     dict set blocked $cell,[expr {-$step}] 1

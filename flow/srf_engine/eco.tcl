@@ -179,6 +179,7 @@ report_corners "eco, shift mode"
 swap_path_cells eco-shift {^(.*_ASAP7_75t)_(L|R|SL)$} min ff $eco_hold_margin R max 3
 read_sdc $sdc_file
 swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
+swap_slew_drivers eco {^(.*_ASAP7_75t)_(L|R|SL)$} $eco_hold_margin
 read_sdc $shift_sdc_file
 report_corners "eco, shift mode after the swaps"
 read_sdc $sdc_file
