@@ -193,7 +193,8 @@ the extracted parasitics (``flow/srf_engine/clock_level.tcl``) by threshold swap
 footprint and wire. At the corner with the wider spread, one inverter or buffer above the earliest sink takes the
 next slower flavour (LVT to RVT, SLVT to LVT), or one above the latest sink the next faster one, always the cell
 nearest the root whose sinks all stay at least 4 ps clear of the other end; a swap stays only if neither corner's
-spread grows. It stops at 70 ps. On the routed top of 1b3518c it took the spread from 122.4 to 69.8 ps at SS and
+spread grows and the pins that the cell drives stay within 288 ps of slew, or no slower than before, against the
+320 ps limit at SS; the ECO's data-path swaps keep the same slew rule. It stops at 70 ps. On the routed top of 1b3518c it took the spread from 122.4 to 69.8 ps at SS and
 from 76.0 to 69.8 ps at FF with 31 swaps in 57 trials, in 11 minutes. The skew limit over the compute domain,
 tiles included, is 100 ps.
 ``fab_clk`` stays in the fabric column and needs no trunk.
