@@ -64,10 +64,17 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 force_tile-signoff srf_engine-closing || status=1; \
 	exit $$status
 
+# The top's sign-off and the checks run as two makes side by side: as two jobs of one make -j 2, the checks' own
+# make took both job slots in turn, and the make signoff of 0494b84 started the top's sign-off only once the
+# checks had ended, 30 minutes after the top was built.
 .PHONY: srf_engine-closing checks-all
 srf_engine-closing:
 	$(MAKE) --no-print-directory srf_engine-final
-	$(MAKE) --no-print-directory -k -j 2 srf_engine-signoff checks-all
+	status=0; \
+	$(MAKE) --no-print-directory srf_engine-signoff & signoff=$$!; \
+	$(MAKE) --no-print-directory checks-all || status=1; \
+	wait $$signoff || status=1; \
+	exit $$status
 
 checks-all:
 	status=0; \

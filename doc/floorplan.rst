@@ -7,7 +7,8 @@ about the x axis, so that both rows face the middle channel with their north pin
 30 um keep-out is centred on the south edge, and both rows break around it. The scripts in ``flow/srf_engine/``
 derive every position below from the tile's LEF and the figures in ``settings.tcl``, so a new tile outline moves
 the floorplan with it. The figures in this chapter are those of the floorplan of 5520dfd, whose tile abstract
-is 109.296 x 112.1 um.
+is 109.296 x 112.1 um; the make signoff of 0494b84 built the same floorplan, and its floorplan check read the die
+at 956.448 x 239.220 um (228,801 um2, 3.998 times as wide as tall) and the middle channel at 9.968 um.
 
 .. image:: ../runs/img/srf_engine_place.png
 

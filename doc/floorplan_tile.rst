@@ -42,6 +42,10 @@ core                                                             107.136 x 109.8
 outline                                     83 x 100 um          109.296 x 112.1 um
 =========================================== ==================== ==============================
 
+The make signoff of 0494b84 derived the same figures (its floorplan stage reported a scan-swapped cell area 6,415.5
+um2, core area needed 11,761.8 um2, outline 109.296 x 112.100 um, 407 rows), and its routed tile stands at 60.2% by
+the project's utilization check (7,081.9 um2 of cells in a core of 11,773.2 um2).
+
 The synthesized tile is larger than planned, so the outline is larger than the plan's 83 x 100 um in both
 directions. The die follows from it (Floorplan, Die).
 
