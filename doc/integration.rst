@@ -6,12 +6,11 @@ Integration
 is on the west edge, where the fabric router abuts, and the supply enters from above through the straps on M8 and
 M9. A 30 x 30 um keep-out on the south edge is left free for the die's thermal sensor and process monitor.
 
-Figures measured on a layout name the run that measured them. The outline below has not yet been built by one
-``make signoff`` from an empty folder, so its figures come from working builds of the tile at a64d819 and of the
-top at 1b3518c. Figures marked c5c5366 come from the release build of that commit, the last build on which both
-levels passed sign-off, at the earlier outline of a 126.144 x 100 um tile. The views of the build that is handed
-off take precedence over every figure here. Figures that rest on the typical-only SRAM model or on an abstract
-are marked as estimates.
+Figures measured on a layout name the run that measured them. The layout handed off is the one that ``make
+signoff`` built from an empty folder at 0494b84, and its figures are named after that run. Figures marked c5c5366
+come from the release build of that commit, at the earlier outline of a 126.144 x 100 um tile. The views of the
+build that is handed off take precedence over every figure here. Figures that rest on the typical-only SRAM model
+or on an abstract are marked as estimates.
 
 Outline
 -------
@@ -134,8 +133,10 @@ command measures each level at the typical corner, at the power of the workload 
 =============== ====== =============================================== ====================================
 level           share  static drop                                     run
 =============== ====== =============================================== ====================================
-``force_tile``  0.5%   0.12% on VDD and VSS, from its own M5 pins      sign-off, tile of a64d819
-``srf_engine``  2.5%   0.95% on VDD from the bump points, estimate     sign-off, release build of c5c5366
+``force_tile``  0.5%   0.12% on VDD, 0.11% on VSS, from its own M5    sign-off, make signoff of 0494b84
+                       pins
+``srf_engine``  2.5%   1.04% on VDD, 1.12% on VSS, from the bump       sign-off, make signoff of 0494b84
+                       points, estimate
 =============== ====== =============================================== ====================================
 
 The top's figure is an estimate, because it counts each SRAM at 4 mW and each tile at its own run's power through
@@ -159,8 +160,8 @@ with the activity of the top-level testbench's clustered workload (``+test=workl
 ================= ================================ ==========================================
 level             power at TT on the workload      run
 ================= ================================ ==========================================
-``srf_engine``    235.7 mW, estimate               sign-off, release build of c5c5366
-``force_tile``    15.07 mW                         sign-off, tile of a64d819
+``srf_engine``    235.5 mW, estimate               sign-off, make signoff of 0494b84
+``force_tile``    15.07 mW                         sign-off, make signoff of 0494b84
 ================= ================================ ==========================================
 
 The top's figure includes the twelve tiles at the power of the tile's own run and the six SRAMs at 4 mW each, the
@@ -184,16 +185,32 @@ clock in both modes, with derates of 5% on cells and nets and 10% on the SRAMs. 
 cover the jitter of the chip's clocks at the pins. The skew limit is 100 ps over the compute domain, tiles
 included.
 
-=========================================================== ======== ======== ========================================
-skew of ``core_clk``                                        SS       FF       run
-=========================================================== ======== ======== ========================================
-flat timing, every one of the 97,154 compute registers      80.9 ps  77.7 ps  project checks, release build of c5c5366
-clock tree's own measure, tiles at their model, estimate    42.5 ps  75.7 ps  final report, release build of c5c5366
-=========================================================== ======== ======== ========================================
+========================================================== ======== ======== ====================================
+skew of ``core_clk``                                       SS       FF       run
+========================================================== ======== ======== ====================================
+flat timing, every one of the 97,154 compute registers     69.4 ps  68.6 ps  project checks, make signoff of
+                                                                             0494b84
+top's final report, tiles at their clock window            67.4 ps  66.9 ps  final report, make signoff of
+                                                                             0494b84
+========================================================== ======== ======== ====================================
 
 The root insertion delay of each clock, from its pin to the registers, is written for each corner by the
 clock-latency fragment of the views (Hand-off views). The fragment gives the least and the greatest arrival as
 ``set_clock_latency`` and the mean over the registers in a comment. The port budgets below count from that mean.
+In the views of the make signoff of 0494b84:
+
+=============== ====== ================= ============ ============================================================
+clock           corner registers         mean         least to greatest, the SRAMs' and tiles' pins included
+=============== ====== ================= ============ ============================================================
+``core_clk``    SS     8,900             702.0 ps     675.9 to 738.4 ps
+``core_clk``    FF     8,900             498.4 ps     465.6 to 530.1 ps
+``fab_clk``     SS     1,150             190.3 ps     168.6 to 200.5 ps
+``fab_clk``     FF     1,150             127.7 ps     111.9 to 134.2 ps
+=============== ====== ================= ============ ============================================================
+
+The tiles' registers sit a further 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF behind the tiles'
+``core_clk`` pins (Hand-off views). The top's final report reads a ``fab_clk`` skew of 31.9 ps at SS and 25.4 ps
+at FF, which no limit bounds.
 
 Port budgets
 ------------
@@ -274,7 +291,7 @@ chains           ports                                  clock        contents
 11               ``scan_in[11]``, ``scan_out[11]``      ``fab_clk``  the top's fabric-domain flip-flops
 ================ ====================================== ============ ===================================================
 
-In the release build of c5c5366 the chains hold 98,298 flip-flops. Each tile has four chains of 1,838 or 1,839
+In the make signoff of 0494b84 the chains hold 98,298 flip-flops. Each tile has four chains of 1,838 or 1,839
 flip-flops, 7,354 in all, so chains 0 to 7 hold 11,028 or 11,034 each, and chains 8 to 11 hold the other 10,050
 together. The project's scan shift check traces every chain and gives its length (Project checks, Scan shift).
 A tile chain starts at a rising-edge flip-flop and ends at a falling-edge one, so the next tile captures half a
@@ -314,11 +331,11 @@ pin order                   the pin-order view described under Pins
 
 The timing models are written without the driving cell of the constraints, because the model would otherwise
 count that cell into every arc. The chip times its own drivers up to the pins. The tile's models are the exception
-for its clock: they take a 35 ps edge at ``core_clk`` at SS and 19 ps at FF, the edge that the top's column
-drivers deliver, since the insertion inside the tile grows with that edge. Beside each tile model the tile's flow
-writes its registers' clock window (``force_tile_ss.clock``, ``force_tile_ff.clock``): the least and the greatest
-late clock arrival after the pin, 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF on the tile of a64d819,
-against which the top balances its own registers.
+for its clock: they take a 35 ps edge at ``core_clk`` at SS and 19 ps at FF, the edge that the top's column drivers
+deliver, since the insertion inside the tile grows with that edge. Beside each tile model the tile's flow writes
+its registers' clock window (``force_tile_ss.clock``, ``force_tile_ff.clock``): the least and the greatest late
+clock arrival after the pin, 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF on the tile of the make signoff of
+0494b84, against which the top balances its own registers.
 
 Layout checks
 -------------
@@ -334,10 +351,10 @@ would.
      - judges
      - does not judge
    * - ``drc``
-     - The flow's KLayout deck, on a sample of the die's 10 um windows (484 of 2,420 in the release build of
-       c5c5366).
-     - The windows outside the sample, and the rules that stock blocks break too (18 rules with 389,726 markers in
-       the release build of c5c5366, counted and not judged).
+     - The flow's KLayout deck, on a sample of the die's 10 um windows (461 of 2,304 in the make signoff of
+       0494b84).
+     - The windows outside the sample, and the rules that stock blocks break too (18 rules with 379,178 markers in
+       the make signoff of 0494b84, counted and not judged).
    * - ``lvs``
      - Each cell's layout against its library's, the GDS's metal and vias traced to every pin with the supplies
        (opens, shorts, ports), and every n-well reaching a tap.
@@ -351,9 +368,10 @@ checks that these do not replace.
 Runs
 ----
 
-The release build of c5c5366 ran ``make signoff`` from an empty folder. Its first top-level sign-off failed ``drc``
-and ``lvs`` on one M2 wire that the DEF wire-end rewrite had dropped from the GDS. After the fix in 8829d4d, the
-two GDS stages and both sign-off runs were repeated in the same folder.
+``make signoff`` ran from an empty folder at 0494b84 and built both levels without a stop. Each level's sign-off
+in that run failed on one item only, a pending row under which nothing failed any more (``record`` for the tile,
+``electrical`` for the top); the rows were removed (1649070, de7ac20) and the sign-off command was run again on
+the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -361,21 +379,27 @@ two GDS stages and both sign-off runs were repeated in the same folder.
 
    * - run
      - result
-   * - ``signoff run signoff/force_tile.toml``
-     - SIGNOFF PASS force_tile, 27 passed, and in the final report setup +3.0 ps at SS and hold +8.1 ps at FF
-   * - ``signoff run signoff/srf_engine.toml``
-     - SIGNOFF PASS srf_engine, 30 passed, setup +44.6 ps and hold +2.0 ps, estimate
-   * - ``make checks``, flat timing of both levels
-     - worst setup +3.5 ps at SS, worst hold +2.0 ps at FF
-   * - ``make checks``, skew, scan shift, SLVT share, utilization, channels
-     - every check passes
+   * - ``signoff run signoff/force_tile.toml`` in the make signoff of 0494b84
+     - SIGNOFF FAIL, 26 passed, failed ``record`` on its stale pending row; setup +3.5 ps at SS, hold +8.0 ps at FF
+   * - ``signoff run signoff/force_tile.toml`` again, at 1649070, and with ``--release``
+     - SIGNOFF PASS force_tile, 26 passed; with ``--release``, 27 passed
+   * - ``signoff run signoff/srf_engine.toml`` in the make signoff of 0494b84
+     - SIGNOFF FAIL, 28 passed (goals and levels among them), failed ``electrical`` on its stale pending row; setup
+       +26.9 ps at SS, hold +8.0 ps at FF, worst slew 286.9 ps at SS
+   * - ``signoff run signoff/srf_engine.toml`` again, at de7ac20
+     - SIGNOFF PASS srf_engine, 29 passed
+   * - ``make checks``, flat timing of both levels, in the same run
+     - worst setup +8.1 ps at SS, worst hold +3.7 ps at FF, in both modes
+   * - ``make checks``, skew, scan shift, SLVT share, utilization, channels, and every bad input
+     - every check passes, and every bad input fails as it must
+   * - ``make views``, ``make check-model_ports``, ``make check-model_ports-bad`` on the same build
+     - every view written; every arc within 2 ps; the shifted model fails
 
 The following were not run:
 
 - power and static drop at SS and FF, at either level,
-- ``make views`` on the release build of c5c5366, which predates it, so the top's timing models and
-  clock-latency fragments, and with them the insertion delays, are not recorded for that build,
-- a skew figure for ``fab_clk``, which the project's skew check does not cover,
+- a skew figure for ``fab_clk`` in flat timing, which the project's skew check does not cover (the top's final
+  report gives one),
 - the capture cycle of scan and any test pattern, because only ``func`` and ``shift`` are constrained,
 - DRC outside the sampled windows and against the rules that stock blocks break, and LVS at device level,
 - any check with the production SRAM's layout or its SS and FF models.

@@ -1,9 +1,21 @@
 Earlier layouts
 ===============
 
-Each layout below was built by ``make signoff`` and is described in the run records named with it. The outline
-of these layouts is a tile of 126.144 x 100 um (122.688 x 100 um before 32c6109) and a die of 1,091.232 x
-215.460 um, about five times as wide as tall.
+Each release build below was built by ``make signoff`` and is described in the run records named with it. The
+outline of the release builds is a tile of 126.144 x 100 um (122.688 x 100 um before 32c6109) and a die of
+1,091.232 x 215.460 um, about five times as wide as tall.
+
+Working builds of the 956 x 239 um outline
+------------------------------------------
+
+Before the closing ``make signoff`` of 0494b84 (``runs/signoff-0494b84.rst``), the outline of a 109.296 x 112.1 um
+tile and a 956.448 x 239.220 um die was built in working folders, stage by stage: the tile of a64d819
+(``runs/force_tile-outline-112.rst``, ``runs/force_tile-signoff-outline-112.rst``), whose sign-off passed all but
+``record``, and the tops of 1b3518c (``runs/srf_engine-route-outline-112.rst``) and 420fbc0
+(``runs/srf_engine-levelled-420fbc0.rst``). On the top of 420fbc0, flat timing read 69.4 ps of skew at SS and
+missed setup at SS by 13.5 ps into the west tiles (the tile models' setup arcs carry no derate; the ECO stage then
+took a 55 ps margin on setup into tile inputs), and sign-off read one pin at 324.5 ps against the 320 ps slew
+limit at SS after the ECO's swaps (the swaps then took a slew rule).
 
 Release build of c5c5366
 ------------------------

@@ -49,3 +49,5 @@ force_tile-outline-112,force_tile,final,2.9,0.0,8.1,0,0,7085,50337,"tile of 5520
 force_tile-signoff-a64d819,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"working folder, global route of ae0448c, hold-swap stage of a64d819: sign-off passes all but record (figures recorded at the 126 um outline); model check within 2.0 ps"
 srf_engine-route-outline-112,srf_engine,final,69.4,0.0,-4.2,0,0,,,"working folder, top of 1b3518c at 956.448 x 239.220 um: detailed route 0 violations in 7,734 s on 12 threads; hold at FF -4.2 ps after the ECO swaps on west-tile scan inputs; clock 60 to 90 ps earlier routed than at the global route"
 srf_engine-levelled-420fbc0,srf_engine,final,26.9,0.0,7.7,0,0,,53187,"working folder, synthesis to detailed route at 4814378 (tiles balanced on their late clock window), ECO and final at 420fbc0 (routed levelling, capture-clock swaps): detailed route 0 violations in 7,714 s on 12 threads; flat skew 69.4 ps at SS, flat setup -13.5 ps into g_column[0]"
+signoff-0494b84-tile,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"make signoff from an empty folder at 0494b84: sign-off passes all but record's stale pending row; SIGNOFF PASS again at 1649070, --release PASS (27 passed)"
+signoff-0494b84-top,srf_engine,final,26.9,0.0,8.0,0,0,8028,53187,"make signoff from an empty folder at 0494b84: detailed route 0 violations in 3,834 s on 12 threads; sign-off 28 passed, electrical failed only on its stale pending row; flat setup +8.1 ps at SS, flat hold +3.7 ps at FF, flat skew 69.4 / 68.6 ps"
