@@ -127,6 +127,6 @@ workload (222.7 mW of it the tiles and SRAMs as macros, an estimate), static dro
 from the bump points against the top's 2.5%; ``drc`` ran its deck on 461 of the die's 2,304 windows with 0
 violations and 379,178 markers in the 18 rules that stock blocks break too, not judged.
 
-The run of ``make signoff`` took 4 h 25 min from 03:04: the tile to its views in 54 minutes, its sign-off beside
+The run of ``make signoff`` took 4 h 28 min from 03:04: the tile to its views in 54 minutes, its sign-off beside
 the top's flow, the top to GDS in 1 h 50 min, then the checks, and the top's sign-off once they had ended (its make
 took both job slots of make -j 2 in turn; the two now run as separate makes).

@@ -67,7 +67,7 @@ the project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: lint, the four-state reset check, the benches, coverage and mutants through `signoff`, the mutant proofs, the tile through placement, the top's synthesis, `signoff --early` on both, and the floorplan checks with their bad inputs |
-| `make signoff` | both levels from synthesis to GDS, `signoff --record` on each, and the project's checks and their bad inputs (`make checks checks-bad`) beside the top's sign-off; 4 h 25 min from an empty folder at 0494b84 |
+| `make signoff` | both levels from synthesis to GDS, `signoff --record` on each, and the project's checks and their bad inputs (`make checks checks-bad`) beside the top's sign-off; 4 h 28 min from an empty folder at 0494b84 |
 | `make release` | `signoff --release` on both levels, against the figures that `make signoff` recorded |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, pin order) under `build/views/`; `make check-model_ports` holds the models to the netlists' timing |
 | `make force_tile-final`, `make srf_engine-final` | one level to its routed database, GDS and parasitics |
