@@ -388,6 +388,9 @@ the same databases.
        +26.9 ps at SS, hold +8.0 ps at FF, worst slew 286.9 ps at SS
    * - ``signoff run signoff/srf_engine.toml`` again, at de7ac20
      - SIGNOFF PASS srf_engine, 29 passed
+   * - ``make release`` at f7e9f8a, on the same databases
+     - SIGNOFF PASS force_tile, 27 passed; SIGNOFF PASS srf_engine, 30 passed, ``record`` within the figures of
+       the make signoff of 0494b84
    * - ``make checks``, flat timing of both levels, in the same run
      - worst setup +8.1 ps at SS, worst hold +3.7 ps at FF, in both modes
    * - ``make checks``, skew, scan shift, SLVT share, utilization, channels, and every bad input

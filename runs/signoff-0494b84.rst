@@ -130,3 +130,15 @@ violations and 379,178 markers in the 18 rules that stock blocks break too, not 
 The run of ``make signoff`` took 4 h 28 min from 03:04: the tile to its views in 54 minutes, its sign-off beside
 the top's flow, the top to GDS in 1 h 50 min, then the checks, and the top's sign-off once they had ended (its make
 took both job slots of make -j 2 in turn; the two now run as separate makes).
+
+Release
+-------
+
+``make release`` at f7e9f8a, after the top's figures of the run were committed to ``runs/signoff.csv``, ran
+``signoff --release`` on both levels' databases of the run::
+
+    SIGNOFF PASS force_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srf_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This layout is release 1.0.

@@ -12,21 +12,21 @@ model in any order. Trees, particles, groups and configuration arrive as packets
 
 ## Status
 
-**Both levels read SIGNOFF PASS on the layout of one `make signoff`.** `signoff` is the project's sign-off, and
-only its SIGNOFF PASS counts. `make signoff` built both levels from an empty folder at 0494b84 (tile 109.296 x
-112.1 um at 60.2%, die 956.448 x 239.220 um = 228,801 um2, 3.998 times as wide as tall) and ran the sign-off
-command and the project's checks on them without a stop. Within that run each level's sign-off failed one item
-only, a pending row under which nothing failed any more (`record` at the tile, `electrical` at the top), so the
-run's own verdicts read SIGNOFF FAIL. With the rows removed, the sign-off command on the same databases reads
-SIGNOFF PASS force_tile (26 passed, at 1649070) and SIGNOFF PASS srf_engine (29 passed, goals and levels among
-them, at de7ac20), and `signoff --release` on the tile reads SIGNOFF PASS (27 passed). The top's `signoff --release` on that layout was still running when this was written. The project's
-checks pass in the run and every bad input fails, and the hand-off views pass the model check.
+**Release 1.0: SIGNOFF PASS at both levels, on the layout of one `make signoff`.** `signoff` is the project's
+sign-off, and only its SIGNOFF PASS counts. `make signoff` built both levels from an empty folder at 0494b84 (tile
+109.296 x 112.1 um at 60.2%, die 956.448 x 239.220 um = 228,801 um2, 3.998 times as wide as tall) and ran the
+sign-off command and the project's checks on them without a stop. `make release` (`signoff --release` on both
+levels) on that layout, at f7e9f8a, reads SIGNOFF PASS force_tile (27 passed) and SIGNOFF PASS srf_engine (30
+passed, goals, levels and record among them). Within the make signoff itself each level's sign-off failed one item
+only, a pending row under which nothing failed any more (`record` at the tile, `electrical` at the top), so that
+run's own verdicts read SIGNOFF FAIL; with the rows removed (1649070, de7ac20) the sign-off command on the same
+databases reads SIGNOFF PASS force_tile (26 passed) and SIGNOFF PASS srf_engine (29 passed). The project's checks
+pass in the run and every bad input fails, and the hand-off views pass the model check.
 
-**Open**: the top's release run and with it the name release 1.0; a `make signoff` at one commit whose
-own verdicts read SIGNOFF PASS at both levels, which the stale pending rows kept from the run of 0494b84 (the
-layout would be built again unchanged: the commits since change only `signoff/pending`, `runs/`, the docs and the
-order of the steps in `make signoff`); power and static drop at SS and FF, and the other runs listed under Runs
-in the integration chapter.
+**Open**: a `make signoff` whose own verdicts read SIGNOFF PASS at both levels at one commit, which the stale
+pending rows kept from the run of 0494b84 (the commits since change only `signoff/pending`, `runs/`, the docs and
+the order of the steps in `make signoff`, so the layout would be built again unchanged); power and static drop at
+SS and FF, and the other runs listed under Runs in the integration chapter.
 
 The run and its figures are recorded in `runs/signoff-0494b84.rst`; earlier layouts and working builds are in
 `runs/history.rst`. The RTL is frozen at 0bbc634.
