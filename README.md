@@ -25,8 +25,8 @@ pass in the run and every bad input fails, and the hand-off views pass the model
 
 **Open**: a `make signoff` whose own verdicts read SIGNOFF PASS at both levels at one commit, which the stale
 pending rows kept from the run of 0494b84 (the commits since change only `signoff/pending`, `runs/`, the docs and
-the order of the steps in `make signoff`, so the layout would be built again unchanged); power and static drop at
-SS and FF, and the other runs listed under Runs in the integration chapter.
+the order of the steps in `make signoff`, none of which a stage of the layout reads; that run has not been made);
+power and static drop at SS and FF, and the other runs listed under Runs in the integration chapter.
 
 The run and its figures are recorded in `runs/signoff-0494b84.rst`; earlier layouts and working builds are in
 `runs/history.rst`. The RTL is frozen at 0bbc634.
