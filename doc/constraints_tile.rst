@@ -66,7 +66,7 @@ ports                                                                           
 =================================================================================== ===== ======= ======= =====
 ``src_in``, ``res_in``, ``res_in_valid``, ``res_out_ready``, ``scan_in``            fall  296 ps  -100 ps func
 ``src_out``, ``res_out``, ``res_out_valid``, ``res_in_ready``, ``scan_out``         rise  296 ps  -100 ps func
-``rst_n``, ``test_mode``                                                            rise  300 ps  -100 ps both
+``rst_n``, ``test_mode``                                                            fall  196 ps  -100 ps both
 ``src_in``, ``res_in``, ``res_in_valid``, ``res_out_ready``, ``scan_in``            fall  2560 ps -100 ps shift
 every output                                                                        rise  2560 ps -100 ps shift
 =================================================================================== ===== ======= ======= =====

@@ -242,9 +242,9 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low, and each is synchronized inside its own domain.
 Every flip-flop is reset synchronously, so both clocks must run while either reset is low. Each reset must be held
 low for at least 16 cycles of its own clock. At power-up both are held low together, which is the sequence that
-the testbench and the four-state reset check verify. SRAM contents survive either reset. The behaviour below is
-specified in full in the interface chapter (Interface, Resets) and implemented as the top chapter describes (Top
-level, Resets).
+the testbench and the four-state reset check verify. The two resets may then be released in either order, each
+once it has been held low that long. SRAM contents survive either reset. The behaviour below is specified in full
+in the interface chapter (Interface, Resets) and implemented as the top chapter describes (Top level, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +256,9 @@ level, Resets).
      - first access after it
    * - ``core_rst_n``
      - ``fabric_ready`` falls within four ``fab_clk`` cycles of the fall of ``core_rst_n``. A result word already
-       offered stays valid and stable until taken, and no further word is offered until the compute domain and
-       every tile have left reset.
+       offered stays valid and stable until taken. A word of a group in flight may still be offered for the first
+       time up to four ``fab_clk`` cycles after the fall, and after that no word is offered until the compute
+       domain and every tile have left reset.
      - Every beat accepted before the reset is lost with its packet, and every group in flight is lost. The
        configuration registers, the kernel tables and the tree size return to zero.
      - ``fabric_ready`` rises once the compute domain, every tile and both crossing FIFOs are ready. Beats are
@@ -265,9 +266,9 @@ level, Resets).
    * - ``fab_rst_n``
      - ``fabric_ready`` and ``result_valid`` fall within four ``fab_clk`` cycles of the fall of ``fab_rst_n`` and
        stay low until it has risen and the compute domain has acknowledged the reset.
-     - Configuration, tree and particles that arrived whole are kept. A cut packet is dropped, and a cut tree
-       packet leaves the tree size at zero. Groups that arrived before the reset still run, but their results are
-       discarded.
+     - Configuration, tree and particles that arrived whole are kept. The rest of a cut packet is dropped, and a
+       cut tree packet leaves the tree size at zero. Groups that arrived before the reset still run, but their
+       results are discarded.
      - The first result word belongs to the first group whose packet arrives after the reset ends.
 
 After either reset the first beat offered is taken at the first edge at which ``fabric_ready`` is high. The chip

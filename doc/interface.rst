@@ -37,8 +37,9 @@ port               dir   width  description
 ================== ===== ====== ==============================================================================
 
 A transfer takes place at a rising edge of ``fab_clk`` at which both valid and ready are high. ``fabric_ready`` can
-be high without ``fabric_valid``. Once ``result_valid`` is high, it stays high and ``result_data`` stays stable
-until the word is taken, unless ``fab_rst_n`` is asserted.
+be high without ``fabric_valid``, and ``fabric_valid`` may fall and ``fabric_data`` may change at any edge at which
+no transfer takes place. Once ``result_valid`` is high, it stays high and ``result_data`` stays stable until the
+word is taken, unless ``fab_rst_n`` is asserted.
 
 Scan chains 0 to 3 run through the north tile row, 4 to 7 through the south tile row, 8 to 10 through the
 compute-domain registers of the top and 11 through its fabric-domain registers.
@@ -66,7 +67,7 @@ decoder waits for a header is dropped.
 Configuration packet (type 0). The header holds the number of writes N (1 to 255) in ``[7:0]``. Each of the N
 payload beats carries one register write, with the register address in ``[39:32]`` and the value in ``[31:0]``.
 Addresses ``0x00`` to ``0x7f`` are tile registers and take ``[23:0]`` of the value. Addresses ``0x80`` to ``0x9f``
-are top registers and take all 32 bits. A write to any other address is ignored.
+are top registers and take all 32 bits. A write to ``0x43`` to ``0x7f``, or above ``0x9f``, is ignored.
 
 Tree packet (type 1). The header holds the number of nodes N (1 to 256) in ``[8:0]``. The 2N payload beats carry
 nodes 0 to N-1 in order, two beats a node, and the walk then covers nodes 0 to N-1. A node is a record of a
@@ -99,7 +100,9 @@ Packets take effect in arrival order. A configuration, tree or particle packet w
 decoder, until every group before it has returned all its results to the top's result capture and the walk, the
 work queue, the leaf expander, the source FIFO and every tile pipeline are empty. Beats behind it back up in the
 crossing FIFO, and ``fabric_ready`` falls when that is full. So the tree, the particles and the configuration
-never change under work that reads them, and a group sees exactly the packets that arrived before it.
+never change under work that reads them, and a group sees exactly the packets that arrived before it. While
+``result_ready`` is held low, ``fabric_ready`` can fall and stay low, so the receiver must take results without
+waiting for ``fabric_ready``.
 
 A group packet needs no such wait. Its i-particles are loaded onto the tile rows while the groups before it still
 compute, and its walk starts once its last beat has arrived and the walk of the group before it has finished.
@@ -136,8 +139,10 @@ address         level   register
 ``0x00-0x1f``   tile    kernel value v[i] of segment i, FP24
 ``0x20-0x3f``   tile    kernel slope s[i] of segment i, FP24
 ``0x40``        tile    cutoff: squared cutoff radius, FP24, in box units squared
-``0x41``        tile    table span exponent S, ``[7:0]``, two's complement: the table covers r\ :sup:`2` in [0, 2\ :sup:`S`)
-``0x42``        tile    force scale F, ``[7:0]``, two's complement: a force term t is accumulated as round(t x 2\ :sup:`F`)
+``0x41``        tile    table span exponent S, ``[7:0]``, two's complement, bits ``[23:8]`` ignored: the table covers
+                        r\ :sup:`2` in [0, 2\ :sup:`S`)
+``0x42``        tile    force scale F, ``[7:0]``, two's complement, bits ``[23:8]`` ignored: a force term t is
+                        accumulated as round(t x 2\ :sup:`F`)
 ``0x80-0x8f``   top     skip threshold of level 0 to 15, unsigned, in units of 2\ :sup:`-32` box\ :sup:`2`
 ``0x90-0x9f``   top     emit threshold of level 0 to 15, unsigned, same units
 =============== ======= =========================================================================================
@@ -197,36 +202,46 @@ Resets
 
 Each reset input is synchronized inside its own domain, and every register is reset synchronously by the reset of
 its own clock domain. Each reset must be held low for at least 16 cycles of its own clock. SRAM contents survive
-either reset.
+either reset. At power-up both are held low together and may be released in either order, each once it has been
+held low that long.
+
+Either clock may run slower than rated while the ``fab_clk`` period stays below three ``core_clk`` periods. Outside
+that range the reset rules do not hold, because ``fabric_ready`` can then fall after the compute domain has entered
+reset. The bound follows from the depths of the two reset synchronizers and of the compute reset delay (Top level,
+Resets).
 
 Compute-domain reset alone (``core_rst_n`` low, ``fab_clk`` running):
 
 - ``fabric_ready`` falls within four ``fab_clk`` cycles of ``core_rst_n`` falling, before the compute domain enters
   reset. Internally the compute domain enters reset eight ``core_clk`` cycles after its synchronizer sees the request,
   so no beat is accepted while the logic behind the port is in reset.
-- Every beat accepted before that is lost, with the packet that it belongs to. Every group in flight is lost, and no
-  further result of it appears on the port.
-- A result word already offered on ``result_data`` stays valid and stable until it is taken. No word is offered
-  for the first time later than four ``fab_clk`` cycles after ``core_rst_n`` falls, and none after that until the
-  compute domain and every tile have left reset.
+- Every beat accepted before that is lost, with the packet that it belongs to. Every group in flight is lost,
+  although a word of it may still be offered for the first time up to four ``fab_clk`` cycles after ``core_rst_n``
+  falls, and none later.
+- A result word already offered on ``result_data`` stays valid and stable until it is taken. After those four
+  cycles no word is offered for the first time until the compute domain and every tile have left reset.
 - The configuration registers, the tree size and the kernel tables return to zero. The tree, particles and
-  configuration must be sent again.
+  configuration must be sent again before any group, although the SRAMs keep their words.
 - ``fabric_ready`` rises again once the compute domain and every tile have left reset. The first beat taken after
   that is read as a possible header: beats are dropped until one with bit 127 set arrives.
 
 Fabric-domain reset alone (``fab_rst_n`` low, ``core_clk`` running):
 
 - ``fabric_ready`` and ``result_valid`` fall within four ``fab_clk`` cycles of ``fab_rst_n`` falling, and stay low
-  until ``fab_rst_n`` has risen and the compute domain has acknowledged the reset.
-- The compute domain acts on the reset at the next item boundary. It clears the crossing FIFOs, drops the rest of a
-  packet that the reset cut, and returns the decoder to waiting for a header. A group packet that was cut is not
-  started, and the i-particles that it had already loaded are cleared from the tiles' shadow slots before any other
+  until ``fab_rst_n`` has risen and the compute domain has acknowledged the reset. A beat that the port takes after
+  ``fab_rst_n`` falls counts as arriving before the reset.
+- The compute domain acts on the reset at the next item boundary. It clears the crossing FIFOs and returns the
+  decoder to waiting for a header. The beats of a cut packet that the port took take effect and the rest is
+  dropped, except that a cut tree packet leaves the tree size at zero and a cut group packet is not started. The
+  i-particles that a cut group packet had already loaded are cleared from the tiles' shadow slots before any other
   group's loads.
-- Configuration, tree and particles that arrived completely before the reset are kept. A tree packet that the reset
-  cut leaves the tree size at zero, so later groups walk an empty tree and return zero forces until a tree packet
-  arrives whole. A particle packet that the reset cut leaves the particles that it had written. Groups that arrived
+- Configuration, tree and particles that arrived completely before the reset are kept. After a cut tree packet,
+  later groups walk an empty tree and return zero forces until a tree packet arrives whole. Groups that arrived
   completely before the reset still run, but their results are discarded. The first result word after the reset
   belongs to the first group whose packet arrives after the reset ends.
+
+When both resets overlap, each keeps its own port rules while its pin is low, and the outcome is that of a
+compute-domain reset.
 
 The first beat offered after either reset ends is taken at the first edge at which ``fabric_ready`` is high.
 
