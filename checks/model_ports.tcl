@@ -1,4 +1,5 @@
 source checks/libraries.tcl
+source flow/common/model_checks.tcl
 
 set corner $::env(CHECK_CORNER)
 set model_file $::env(CHECK_MODEL)
@@ -101,8 +102,8 @@ if {$model_cell eq "" || $area eq "" || $area <= 0} {
 }
 
 # the level's own timing
-# The model is written without the parent's drivers and derates, which the parent applies to it, so they are
-# left out here too.
+# The model is written without the parent's drivers, which the parent applies to it, so they are left out here
+# too. Its setup and hold arcs carry the level's derates, so inputs are timed with them.
 foreach file [concat [cell_libraries $corner] $block_libraries] {
   read_liberty $file
 }
@@ -113,7 +114,6 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-unset_timing_derate
 # The tile's models are written at the clock edge that the top delivers to core_clk, so its own timing takes it too.
 if {$model_cell eq "force_tile"} {
   source flow/force_tile/view_clock.tcl
@@ -126,23 +126,13 @@ foreach supply {VDD VSS} {
   }
 }
 
-proc picoseconds {seconds} {
-  expr {$seconds * 1e12}
-}
-
-proc clock_port {clock} {
-  get_full_name [lindex [$clock sources] 0]
-}
-
 # reference figures, as write_timing_model defines them
-# setup: the latest data delay from the port less the capture clock's latency, plus the setup time
-# hold: the capture clock's latency less the earliest data delay, plus the hold time
-# output: the latest arrival at the port after the launching clock edge
 set reference {}
 set reference_min {}
 set clock_ports [lmap clock [all_clocks] {clock_port $clock}]
 set constant {}
 set ports {}
+set outputs {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {VDD VSS} || $name in $clock_ports} continue
@@ -153,57 +143,47 @@ foreach port [get_ports *] {
     dict set constant $name "constant $value"
     continue
   }
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    if {![llength [get_pins -quiet -of_objects [[$pin term] net]]]} {
-      dict set constant $name unloaded
-      continue
-    }
-    foreach edge {rise fall} {
-      foreach {side kind} {max setup min hold} {
-        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
-          set target [$path_end target_clk_edge]
-          if {$target eq "NULL" || $target eq ""} continue
-          set start [[$path_end path] start_path]
-          set delay [picoseconds [expr {[$path_end data_arrival_time] - [$start arrival]}]]
-          set latency [picoseconds [$path_end target_clk_delay]]
-          set margin [picoseconds [$path_end margin]]
-          set figure [expr {$kind eq "setup" ? $delay - $latency + $margin : $latency - $delay + $margin}]
-          set key [list $name $kind [clock_port [$target clock]] [expr {[$target transition] eq "^" ? "rise" : "fall"}] $edge]
+  if {[get_property $port direction] ne "input"} {
+    lappend outputs $port
+  } elseif {![llength [get_pins -quiet -of_objects [[$pin term] net]]]} {
+    dict set constant $name unloaded
+  } else {
+    set reference [dict merge $reference [input_check_figures $port]]
+  }
+}
+
+# output: the latest arrival at the port after the launching clock edge
+# An output arc is a delay arc, which the parent derates itself, so outputs are timed without the derates.
+unset_timing_derate
+foreach port $outputs {
+  set name [get_full_name $port]
+  set pin [sta::get_port_pin_error port $port]
+  set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+  dict set constant $name "load $load"
+  # arrivals rather than path ends, because the shift-only scan outputs are false paths for setup here
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^])} [$path tag] -> clock mark]} continue
+        set clock [get_clocks -quiet $clock]
+        if {$clock eq ""} continue
+        set launch [expr {$mark eq "^" ? "rise" : "fall"}]
+        set edge_time [lindex [$clock waveform] [expr {$launch eq "rise" ? 0 : 1}]]
+        set figure [expr {[picoseconds [$path arrival]] - [sta::time_sta_ui $edge_time]}]
+        set key [list $name output [clock_port $clock] $launch $edge]
+        if {$side eq "max"} {
           if {![dict exists $reference $key] || $figure > [dict get $reference $key]} {
             dict set reference $key $figure
           }
+        } elseif {![dict exists $reference_min $key] || $figure < [dict get $reference_min $key]} {
+          dict set reference_min $key $figure
         }
       }
-    }
-  } else {
-    set load [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
-    dict set constant $name "load $load"
-    # arrivals rather than path ends, because the shift-only scan outputs are false paths for setup here
-    sta::worst_slack_cmd max
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set paths [$vertex path_iterator $edge $side]
-        while {[$paths has_next]} {
-          set path [$paths next]
-          if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^])} [$path tag] -> clock mark]} continue
-          set clock [get_clocks -quiet $clock]
-          if {$clock eq ""} continue
-          set launch [expr {$mark eq "^" ? "rise" : "fall"}]
-          set edge_time [lindex [$clock waveform] [expr {$launch eq "rise" ? 0 : 1}]]
-          set figure [expr {[picoseconds [$path arrival]] - [sta::time_sta_ui $edge_time]}]
-          set key [list $name output [clock_port $clock] $launch $edge]
-          if {$side eq "max"} {
-            if {![dict exists $reference $key] || $figure > [dict get $reference $key]} {
-              dict set reference $key $figure
-            }
-          } elseif {![dict exists $reference_min $key] || $figure < [dict get $reference_min $key]} {
-            dict set reference_min $key $figure
-          }
-        }
-        $paths finish
-      }
+      $paths finish
     }
   }
 }

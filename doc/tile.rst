@@ -231,9 +231,9 @@ Reset
 
 The frame counter, its one-hot copy for the slot multiplexers and the live bits of the source and load registers
 see ``rst_n`` directly, so that the tile takes an item at the first edge after reset as the interface requires.
-The falling-edge launch of ``src_out`` also sees ``rst_n`` directly, so that nothing is launched toward the east in
-the cycle in which ``rst_n`` falls. That path has half a period, because the top launches the reset on the rising
-edge. Every other register sees a copy of ``rst_n`` registered once in ``tile_bus``, and leaves reset one cycle
+The falling-edge launch of ``src_out`` also sees ``rst_n`` directly, so that nothing is launched toward the east at
+a falling edge once ``rst_n`` has fallen. The top launches the reset on the falling edge, at most 196 ps after it,
+so that path has a full period less that delay. Every other register sees a copy of ``rst_n`` registered once in ``tile_bus``, and leaves reset one cycle
 later. No item can reach those registers in that cycle. The registered copy gives the rest of the tile a full
 period to spread the reset (tile constraints, Reset).
 

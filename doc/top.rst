@@ -181,11 +181,9 @@ state          action
 ============== =====================================================================================================
 HEADER         drops beats until a header; types 4 to 7, and group sizes of 0 or above ``2 x TILES_PER_ROW x 4``,
                stay here, so the packet is dropped
-WAIT_IDLE      holds a configuration, tree or particle header until the engine is idle (below); a tree header
-               sets the tree size to zero here
+WAIT_IDLE      holds a configuration, tree or particle header until the engine is idle (below)
 CONFIGURATION  one write a beat: tile registers as configuration tokens, top registers directly, others ignored
-TREE           beat 0 of node n to ``u_node_sram_low`` and beat 1 to ``u_node_sram_high`` at address n; the tree
-               size is set to N at the last beat
+TREE           beat 0 of node n to ``u_node_sram_low`` and beat 1 to ``u_node_sram_high`` at address n
 PARTICLES      beat k to particle P + k
 GROUP_BOX      box center, then half-widths
 GROUP_LOAD     one load item a beat, accepted when the row feed takes it; the last load commits the group at
@@ -257,7 +255,11 @@ address       register                 use
 ============= ======================== =======================================================================
 ``0x80-0x8f`` skip threshold, level L  ``skip_threshold[32L+31:32L]`` of the walk
 ``0x90-0x9f`` emit threshold, level L  ``emit_threshold[32L+31:32L]`` of the walk
-none          tree size, 9 bits        zero from the start of a tree packet's payload, N after its last beat
+none          tree size, 9 bits        Written by the decoder. It is zeroed when a tree packet's header finds
+                                       the engine idle in WAIT_IDLE, before the payload is written, and when a
+                                       fabric reset's clear acknowledge finds a tree header still waiting in
+                                       WAIT_IDLE. It takes the packet's node count N when the last payload beat
+                                       is taken.
 ============= ======================== =======================================================================
 
 Scan

@@ -95,11 +95,11 @@ endef
 define force_tile_write_views
 	$(call force_tile_openroad,$(1)/force_tile.lef,flow/force_tile/abstract.tcl,$(force_tile_build)/$(2) flow/common/uncovered.tcl) \
 		VIEW_DATABASE=$(2) VIEW_LEF=$(1)/force_tile.lef
-	$(call force_tile_openroad,$(1)/force_tile_ss.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl) \
+	$(call force_tile_openroad,$(1)/force_tile_ss.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl flow/common/model_checks.tcl) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=WC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ss.lib
-	$(call force_tile_openroad,$(1)/force_tile_ff.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl) \
+	$(call force_tile_openroad,$(1)/force_tile_ff.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl flow/common/model_checks.tcl) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=BC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_ff.lib
-	$(call force_tile_openroad,$(1)/force_tile_tt.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl) \
+	$(call force_tile_openroad,$(1)/force_tile_tt.lib,flow/force_tile/timing_model.tcl,$(force_tile_build)/$(2) $(3) $(force_tile_backend) flow/force_tile/view_clock.tcl flow/common/model_checks.tcl) \
 		VIEW_DATABASE=$(2) VIEW_CORNER=TC VIEW_SPEF=$(notdir $(3)) VIEW_LIB=$(1)/force_tile_tt.lib
 endef
 

@@ -70,7 +70,8 @@ $(VIEWS_OUT)/force_tile/force_tile_%.lib: $(VIEWS_BUILD)/force_tile/force_tile_%
 	cp $< $@
 
 $(VIEWS_OUT)/force_tile/force_tile_%_latency.sdc: $(VIEWS_BUILD)/force_tile/6_final.odb $(VIEWS_BUILD)/force_tile/6_final.spef \
-		constraints/force_tile.func.sdc flow/views/corner.tcl checks/libraries.tcl flow/force_tile/view_clock.tcl
+		constraints/force_tile.func.sdc flow/views/corner.tcl checks/libraries.tcl flow/force_tile/view_clock.tcl \
+		flow/common/model_checks.tcl
 	@mkdir -p $(@D) $(views_logs)
 	VIEW_CORNER=$(call views_corner,$*) VIEW_DATABASE=$< VIEW_SPEF=$(word 2,$^) VIEW_SDC=constraints/force_tile.func.sdc \
 		VIEW_LATENCY=$@ $(views_openroad) flow/views/corner.tcl \
@@ -86,11 +87,12 @@ $(VIEWS_OUT)/srf_engine/srf_engine.lef: $(VIEWS_BUILD)/srf_engine/6_final.odb fl
 
 $(VIEWS_OUT)/srf_engine/srf_engine_%.lib $(VIEWS_OUT)/srf_engine/srf_engine_%_latency.sdc: $(VIEWS_BUILD)/srf_engine/6_final.odb \
 		$(VIEWS_BUILD)/srf_engine/6_final.spef $(VIEWS_OUT)/force_tile/force_tile_%.lib constraints/srf_engine.func.sdc \
-		flow/views/corner.tcl checks/libraries.tcl
+		flow/views/corner.tcl checks/libraries.tcl flow/common/model_checks.tcl
 	@mkdir -p $(@D) $(views_logs)
 	VIEW_CORNER=$(call views_corner,$*) VIEW_DATABASE=$< VIEW_SPEF=$(word 2,$^) VIEW_SDC=constraints/srf_engine.func.sdc \
 		VIEW_BLOCK_LIBS=$(word 3,$^) VIEW_LATENCY=$(VIEWS_OUT)/srf_engine/srf_engine_$*_latency.sdc \
-		VIEW_LIB=$(VIEWS_OUT)/srf_engine/srf_engine_$*.lib $(views_openroad) flow/views/corner.tcl \
+		VIEW_LIB=$(VIEWS_OUT)/srf_engine/srf_engine_$*.lib VIEW_PLAIN_LIB=$(views_checks)/bad/srf_engine_$*_plain.lib \
+		$(views_openroad) flow/views/corner.tcl \
 		> $(views_logs)/srf_engine_$*.log 2>&1 || { tail -20 $(views_logs)/srf_engine_$*.log; exit 1; }
 	grep -E '^(corner: |worst slack)' $(views_logs)/srf_engine_$*.log
 
@@ -106,7 +108,7 @@ define views_model_check
 		CHECK_REPORT=$(4) $(views_sta) checks/model_ports.tcl
 endef
 
-check-model_ports: views checks/model_ports.tcl
+check-model_ports: views checks/model_ports.tcl flow/common/model_checks.tcl
 	@mkdir -p $(views_checks)
 	status=0; \
 	for level in $(views_levels); do \
@@ -116,7 +118,7 @@ check-model_ports: views checks/model_ports.tcl
 	done; \
 	exit $$status
 
-check-model_ports-%: checks/model_ports.tcl
+check-model_ports-%: checks/model_ports.tcl flow/common/model_checks.tcl
 	@mkdir -p $(views_checks)
 	$(call views_model_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(VIEWS_OUT)/$(word 1,$(subst -, ,$*))/$(subst -,_,$*).lib,$(views_checks)/model_ports_$(subst -,_,$*).txt) \
 		> $(views_checks)/model_ports_$(subst -,_,$*).log 2>&1 || { grep '^model_ports: ' $(views_checks)/model_ports_$(subst -,_,$*).log | tail -20; exit 1; }
@@ -133,5 +135,11 @@ check-model_ports-bad: $(views_checks)/bad/srf_engine_ss.lib views checks/model_
 	grep -E '^model_ports: SS fabric_valid setup fab_clk rise (rise|fall): model .* difference \+(49\.[0-9]|5[01]\.[0-9]) ps FAIL' \
 		$(views_checks)/bad/model_ports.log
 	grep -x 'model_ports: FAIL SS srf_engine, 2 failures' $(views_checks)/bad/model_ports.log
+	if $(call views_model_check,srf_engine,ss,$(views_checks)/bad/srf_engine_ss_plain.lib,$(views_checks)/bad/model_ports_plain.txt) \
+		> $(views_checks)/bad/model_ports_plain.log 2>&1; then \
+		cat $(views_checks)/bad/model_ports_plain.log; echo "checks: model_ports passed a model without derates" >&2; exit 1; fi
+	grep -E '^model_ports: SS fabric_valid setup fab_clk rise rise: model .* difference -[0-9.]+ ps FAIL' \
+		$(views_checks)/bad/model_ports_plain.log
+	grep -E '^model_ports: FAIL SS srf_engine, [0-9]+ failures' $(views_checks)/bad/model_ports_plain.log
 
 .DEFAULT_GOAL := $(views_default_goal)

@@ -196,7 +196,8 @@ module srf_async_fifo #(
       end
     end
 
-    // the data register returns to zero with the valid flag, so a port can show it directly
+    // The data register returns to zero with the valid flag, so a port can show it directly. The reset comes
+    // first: at the first edge of a reset the handshake is still running, so a word may be offered there.
     srf_clock_gate u_output_gate (
       .clk       (read_clk),
       .enable    (read_advance || output_taken || !read_rst_n),
@@ -205,7 +206,9 @@ module srf_async_fifo #(
     );
 
     always_ff @(posedge output_clk) begin
-      if (read_advance) begin
+      if (!read_rst_n) begin
+        read_data <= '0;
+      end else if (read_advance) begin
         read_data <= storage[read_binary[POINTER_BITS-1:0]];
       end else begin
         read_data <= '0;

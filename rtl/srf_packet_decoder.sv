@@ -201,6 +201,12 @@ module srf_packet_decoder #(
       load_column <= '0;
       load_slot <= '0;
     end else if (clear_acknowledge) begin
+      // A tree header still waiting for the engine is cut too, so the old tree is given up here. The walk reads
+      // the tree size only in the cycle that accepts a group, so a walk of a group committed before the reset
+      // keeps its range, and every later group walks an empty tree.
+      if (state == WAIT_IDLE && packet_type == TYPE_TREE) begin
+        tree_size <= '0;
+      end
       if (state == GROUP_BOX || state == GROUP_LOAD) begin
         state <= CLEAR;
       end else begin

@@ -93,7 +93,8 @@ module tile_bus (
   assign load_write = load_valid & (load_hop == 3'd0) & (phase != 2'd0);
 
   // The launch sees rst_n itself, so that nothing is sent in the cycle in which the reset falls. The top
-  // launches rst_n on the rising edge, which leaves these paths half a period.
+  // launches rst_n on the falling edge, at most 196 ps after it, so these paths into the falling-edge register
+  // below have a full period less that delay.
   assign load_forward = rst_n & load_valid & (load_hop != 3'd0) & (phase != 2'd3);
   assign send_source = rst_n & source_valid & (phase == 2'd3);
 

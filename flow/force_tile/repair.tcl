@@ -6,8 +6,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
-# The top launches rst_n and test_mode on the rising edge, so they arrive up to 100 ps before the edge that
-# captures them and need delay inside the tile. The margin is the one that the top's flat timing needs.
+# The top launches rst_n and test_mode on the falling edge, so they can arrive up to 100 ps before the falling
+# edge that captures them in the tile's falling-edge registers and need delay inside the tile. The margin is the
+# one that the top's flat timing needs.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 estimate_parasitics -placement

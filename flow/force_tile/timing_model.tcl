@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/force_tile/reports.tcl
 source $::env(PROJECT_ROOT)/flow/force_tile/settings.tcl
 source $::env(PROJECT_ROOT)/flow/force_tile/view_clock.tcl
+source $::env(PROJECT_ROOT)/flow/common/model_checks.tcl
 
 # one corner a session, or the fast view takes the slow corner's clock-to-output
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -44,3 +45,7 @@ puts $channel [format "core_clk %s transition %.1f ps late arrival least %.1f ps
   $::env(VIEW_CORNER) [dict get $clock_pin_transition $::env(VIEW_CORNER)] {*}$window]
 close $channel
 puts "timing_model: $::env(VIEW_CORNER) core_clk late arrival [format {%.1f to %.1f ps over %d registers} {*}$window]"
+
+set summary [derate_model_checks $lib_file]
+puts [format "timing_model: %s %d check arcs derated, setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps" \
+  $::env(VIEW_CORNER) [lindex $summary 0] {*}[lrange $summary 2 3] {*}[lrange $summary 5 6]]

@@ -53,12 +53,13 @@ swap_path_cells eco {^(.*_ASAP7_75t)_(L|R|SL)$} max ss 0 SL min $eco_hold_margin
 read_sdc $sdc_file
 report_corners "eco, after the swaps"
 
-# Setup into the tiles' inputs keeps a margin for what the tiles' models leave out: their setup arcs carry no
-# derate, where flat timing derates the tile's own data path late and its clock early. On the routed top of 420fbc0
-# the top's timing read +38.2 ps at SS into g_column[0].u_tile_south/src_in[115] and flat timing -13.5 ps on the
-# same path, through an RVT INVx1 of 156 ps that drives the pin. The cells on such paths take SLVT where hold at FF
-# keeps the margin.
-set eco_tile_setup_margin 55
+# Setup into the tiles' inputs keeps a margin for what the tiles' models leave out. Their setup arcs are scalars,
+# taken without the slew that the top's driver gives the pin. On the routed top of 420fbc0 the top's timing read
+# +38.2 ps at SS into g_column[0].u_tile_south/src_in[115] and flat timing -13.5 ps on the same path, through an
+# RVT INVx1 of 156 ps that drives the pin. The models of that tile carried no derate on their checks, and the
+# derate now in them moves the setup arc of that pin by about 14 ps at SS, so the margin is 40 ps in place of 55. The
+# cells on such paths take SLVT where hold at FF keeps the margin.
+set eco_tile_setup_margin 40
 proc swap_tile_input_paths {margin} {
     global eco_hold_margin tile_master
     set block [ord::get_db_block]

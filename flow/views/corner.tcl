@@ -1,4 +1,5 @@
 source checks/libraries.tcl
+source flow/common/model_checks.tcl
 source $platform/liberty_suppressions.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -118,5 +119,13 @@ puts "corner: $latency_file"
 if {[info exists ::env(VIEW_LIB)] && $::env(VIEW_LIB) ne ""} {
   set lib_file $::env(VIEW_LIB)
   write_timing_model -library_name [file rootname [file tail $lib_file]] -cell_name $design $lib_file
+  # the model as written, without derates on its checks, for the model check's bad input
+  if {[info exists ::env(VIEW_PLAIN_LIB)] && $::env(VIEW_PLAIN_LIB) ne ""} {
+    file mkdir [file dirname $::env(VIEW_PLAIN_LIB)]
+    file copy -force $lib_file $::env(VIEW_PLAIN_LIB)
+  }
+  set summary [derate_model_checks $lib_file]
+  puts [format "corner: %s %d check arcs derated, setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps" \
+    $corner [lindex $summary 0] {*}[lrange $summary 2 3] {*}[lrange $summary 5 6]]
   puts "corner: $lib_file"
 }
