@@ -87,7 +87,8 @@
       "+test=partial",
       "+test=empty",
       "+test=wrap",
-      "+test=bigleaf"
+      "+test=bigleaf",
+      "+test=reset_tree"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,10 @@ which their last beats were taken. For a group of N i-particles it collects the 
 marker against the one in ``expected.hex``, checks that exactly 3N force beats came before it, sorts them and
 compares them with the group's sorted words, bit for bit. A failure names the group, the number of words that
 differ and the first of them with its expected value. A result word that arrives with no group outstanding, a
-force beat beyond the group's 3N, a kind other than 1 or 2, or a reserved bit that is set, fails the run.
+force beat beyond the group's 3N, a kind other than 1 or 2, or a reserved bit that is set, fails the run. At a
+fabric reset the monitor forgets the groups outstanding, but a word taken in the first four edges after
+``fab_rst_n`` falls is accepted when it is one of the expected words of those groups, because the port may still
+offer words until then (Interface, Resets).
 
 Port checks
 ~~~~~~~~~~~
@@ -46,6 +49,7 @@ an offered result word stays valid and unchanged until taken    unless ``fab_rst
                                                                 first edge after it rises
 =============================================================== =====================================================
 
+A nonzero ``result_data`` during a fabric reset is reported with the number of edges since ``fab_rst_n`` fell.
 ``scan_out`` is judged for X and Z only: the RTL ties it low, and once the chains are stitched it has no defined
 value in functional mode (Interface), so a value check would fail every run on the final netlist.
 
@@ -79,8 +83,12 @@ Runs
      - R8, R9, C3
    * - ``+test=reset_fab``
      - partial
-     - ``fab_rst_n`` alone for 20 cycles, cutting group 2 four beats before its end while groups 0 and 1 still compute; then the last group (40 i-particles) and groups 2 and 3 without the tree or particles; only these groups may return words. Then ``fab_rst_n`` again after group 0's first word, with ``result_ready`` held low for 200 cycles so that the result FIFO is full and backs up; only group 2, sent after it, may return words
-     - R8, C2
+     - ``fab_rst_n`` alone for 20 cycles, cutting group 2 four beats before its end while groups 0 and 1 still compute; then the last group (40 i-particles) and groups 2 and 3 without the tree or particles; only these groups may return words. Then ``fab_rst_n`` again after group 0's first word, with ``result_ready`` held low for 200 cycles so that the result FIFO is full and backs up; only group 2, sent after it, may return words. Then four resets of 16 cycles while the words of groups 3 to 6 leave one a cycle with ``result_ready`` high, after 1, 41, 81 and 121 words of the group, falling 0, 144, 288 and 431 ps after a falling edge of ``fab_clk``; ``result_data`` must be zero at every edge at which ``result_valid`` is low, and the group sent after each reset must complete
+     - R8, C2, result port at a fabric reset
+   * - ``+test=reset_tree``
+     - wrap
+     - the configuration, tree, particles and group 0, then five times a full group followed by the tree packet's header alone, which waits in the decoder while the group computes; ``fab_rst_n`` falls 1 to 5 ``fab_clk`` cycles after the header is taken, 0 to 460 ps after a falling edge, and is held for 16 cycles. The next two groups (6 to 48 i-particles) must each return 3N beats of zero force and their marker, and a group sent after the whole tree packet must return the case's forces; ``result_ready`` high
+     - R8, tree size at a fabric reset
    * - ``+test=backpressure``
      - wrap
      - ``result_ready`` low for 1,000 to 4,000 cycles, high for 20 to 300, or random, in random turns; 5% idle gaps on the fabric port
@@ -256,12 +264,12 @@ a test, named below. The other survivors cannot change an output under legal inp
      - top, earlier draw
      - The full flag is wrong only in the cycle after the first cycle of a clear, and every clear lasts at least
        three cycles, in which the write side does not run.
-   * - ``srf_packet_decoder.sv:212``, ``header_seen`` stuck at 1 for ``group_size``
+   * - ``srf_packet_decoder.sv:218``, ``header_seen`` stuck at 1 for ``group_size``
      - top
      - ``group_size`` is read only at the commit of a group, which is reached only through a taken group header that
        loads it again.
    * - ``tile_slots.sv:44``, ``load_write`` stuck at 1 for ``shadow_valid``
-     - top
+     - top, earlier draw
      - The shadow clock runs without a load, start or clear mark only while ``scan_en`` is high.
 
 .. list-table::
@@ -305,7 +313,8 @@ a test, named below. The other survivors cannot change an output under legal inp
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make mutant-proofs`` proves the reasons for the top's four survivors with SymbiYosys. Each miter in
+``make mutant-proofs`` proves with SymbiYosys the reasons for the top's three survivors and for ``tile_slots.sv:44``,
+which the mutants check sets aside because it shows only with ``scan_en`` high. Each miter in
 ``tests/cases/formal/`` holds a module of ``rtl/`` beside its mutated copy, which a patch in the same folder makes under
 ``build/formal/mutants/``, and the clock-gate cell is the bench's model. The miters of the table, the decoder and the
 slots start both copies from one arbitrary state, so these proofs do not depend on a reset. Every ``.sby`` file
@@ -341,7 +350,7 @@ target, which prints one line for each task. CI runs it.
      - ``kernel_value_add``
      - The factor adder gives the same sum for every fraction of a value word with a zero exponent (PDR).
      - exponent 1
-   * - ``srf_packet_decoder.sv:212``
+   * - ``srf_packet_decoder.sv:218``
      - ``packet_decoder_miter``
      - Every other output matches in every cycle, and ``descriptor_size`` matches with every ``descriptor_push``,
        the only time the result capture reads it. ``group_size`` matches from a group header to its commit
@@ -355,24 +364,26 @@ target, which prints one line for each task. CI runs it.
 Results
 -------
 
-``signoff run signoff/force_tile.toml --only design,bench -j 3`` and the same for ``signoff/srf_engine.toml`` pass
-every run. Verilator 5.046 reports these times for the single runs (``walltime`` in each
-run's log, with three runs at a time for the top):
+``signoff run signoff/force_tile.toml --only design,bench -j 3`` passes every run of the tile, and
+``signoff run signoff/srf_engine.toml --only lock,design,bench,coverage,mutants -j 4`` every run of the top.
+Verilator 5.046 reports these times for the single runs (``walltime`` in each run's log, with four runs at a time
+for the top):
 
 =========================== ========= ========
 run                         result    seconds
 =========================== ========= ========
-top ``smoke``               pass      0.07
-top ``workload``            pass      4.18
-top ``reset_core``          pass      3.31
-top ``reset_fab``           pass      1.45
-top ``backpressure``        pass      0.91
-top ``reconfig``            pass      1.13
-top ``capacity``            pass      1.35
-top ``partial``             pass      3.74
-top ``empty``               pass      0.17
-top ``wrap``                pass      0.61
-top ``bigleaf``             pass      0.28
+top ``smoke``               pass      0.06
+top ``workload``            pass      2.34
+top ``reset_core``          pass      3.01
+top ``reset_fab``           pass      1.88
+top ``backpressure``        pass      0.93
+top ``reconfig``            pass      1.12
+top ``capacity``            pass      0.94
+top ``partial``             pass      2.20
+top ``empty``               pass      0.19
+top ``wrap``                pass      0.36
+top ``bigleaf``             pass      0.27
+top ``reset_tree``          pass      0.88
 tile ``tile_basic``         pass      0.01
 tile ``tile_r1``            pass      0.03
 tile ``hop``                pass      0.01
@@ -380,28 +391,40 @@ tile ``feedthrough``        pass      0.06
 tile ``backpressure``       pass      0.02
 =========================== ========= ========
 
-The 11 top runs take 17.2 s together. The ``workload`` run measured a window of 53,787 core cycles for 622,544
+The 12 top runs take 14.2 s together. The ``workload`` run measured a window of 53,787 core cycles for 622,544
 interactions::
 
     FIGURE sustained_pct 96.5
     FIGURE step_pct 92.5
 
-The mutant runs, with ``-j 3``, took 3 min 15 s for the tile and 19 min 38 s for the top, the mutants check alone
-taking the seconds below. The top's row comes from the run after the walk's compare moved a stage earlier and the
-column reset gained its channel registers, and its coverage from ``--only lock,design,bench,coverage`` on that RTL.
+The tile's mutant run, with ``-j 3``, took 3 min 15 s, and the top's run above, with ``-j 4``, 13 min 46 s, the
+mutants check alone taking the seconds below.
 
 ============ ============== ================ ============== ============== ========
 level        all mutants    control mutants  lines          branches       seconds
 ============ ============== ================ ============== ============== ========
 force_tile   29 of 30       20 of 20         99.3%          98.7%          192
-srf_engine   28 of 30       18 of 20         99.6%          98.3%          1,087
+srf_engine   28 of 30       19 of 20         99.6%          98.3%          824
 ============ ============== ================ ============== ============== ========
 
-The tile's run leaves one survivor, ``tile_slots.sv:58``, and the top's run leaves four, in ``fp24_multiply``,
-``tile_kernel_table``, ``srf_packet_decoder`` and ``tile_slots.sv:44``. ``srf_async_fifo.sv:106`` survived the
-top's run before the walk's compare moved (27 of 30 and 18 of 20) and is not among the survivors of the run in the
-table.
+The tile's run leaves one survivor, ``tile_slots.sv:58``, and the top's run leaves three, in ``fp24_multiply``,
+``tile_kernel_table`` and ``srf_packet_decoder``. ``srf_async_fifo.sv:106`` survived an earlier run of the top
+(27 of 30 and 18 of 20) and is not among the survivors of the run in the table.
 
-Built with ``--x-assign unique --x-initial unique``, the tile runs and the top's smoke, reset_fab and partial runs
-pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every run of both benches passes from all
-ones (``+verilator+rand+reset+1``). The walk's step-bound assertion is held off until the first reset.
+Built with ``--x-assign unique --x-initial unique``, the tile runs and the top's smoke, reset_fab, reset_tree and
+partial runs pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every run of both benches
+passes from all ones (``+verilator+rand+reset+1``). The walk's step-bound assertion is held off until the first reset.
+
+Known gaps
+----------
+
+- The tile bench moves ``rst_n`` a quarter period after a rising edge, where the top launches it after a falling
+  edge, and resets the tile only once traffic has drained. A separate simulation of the tile with ``rst_n`` falling
+  after a falling edge while an item and a result beat were in flight showed ``src_out``, ``res_out`` and
+  ``res_out_valid`` nonzero at the first rising edge at which ``rst_n`` is sampled low, against the row-bus rule of
+  the Interface chapter (Ports of force_tile). They are zero from the next edge. By a reading of the RTL, the top's
+  ports are not affected, because the east tile and the result capture clear first at that edge. The rule and the
+  tile are unchanged.
+- Neither bench releases ``core_rst_n`` before ``fab_rst_n`` at power-up, or with a long gap between the releases.
+- The ``reset_tree`` run cuts the case's 63-node tree, and no run cuts a tree packet whose header found the engine
+  idle.

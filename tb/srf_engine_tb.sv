@@ -8,6 +8,7 @@ module srf_engine_tb;
   localparam int power_up_edges = 40;
   localparam int judge_edge = 20;
   localparam int reset_hold_edges = 20;
+  localparam int short_hold_edges = 16;
   localparam int ready_fall_edges = 4;
   localparam int stall_limit = 20000;
   localparam int drain_edges = 600;
@@ -77,6 +78,7 @@ module srf_engine_tb;
   // monitor
   int rx_order[$];
   logic [65:0] rx_words[$];
+  int late_groups[$];
   int groups_done = 0;
   longint words_taken = 0;
   bit held_pending = 1'b0;
@@ -427,6 +429,10 @@ module srf_engine_tb;
         fail($sformatf("word held across core reset %h belongs to no group in flight", data));
       return;
     end
+    // a fabric reset can still let a word of a group in flight out in its first four edges
+    if (rx_order.size() == 0 && !snap_fab_rst_n && fab_low_edges <= ready_fall_edges)
+      foreach (late_groups[i])
+        if (in_group(late_groups[i], word)) return;
     if (rx_order.size() == 0) fail($sformatf("result word %h arrived with no group outstanding", data));
     group = rx_order[0];
     size = group_size[group];
@@ -479,7 +485,8 @@ module srf_engine_tb;
       fail($sformatf("unknown output: fabric_ready %b result_valid %b result_data %h scan_out %b", snap_fabric_ready,
                      snap_result_valid, snap_result_data, snap_scan_out));
     if (!snap_result_valid && snap_result_data != '0)
-      fail($sformatf("result_data %h while result_valid is low", snap_result_data));
+      fail($sformatf("result_data %h while result_valid is low%s", snap_result_data,
+                     fab_low_edges > 0 ? $sformatf(", fab_clk edge %0d of fabric reset", fab_low_edges) : ""));
     // scan_out has no defined value in functional mode once the chains are stitched (Interface), so only X is
     // judged, above
     if (last_result_valid && !last_result_ready && last_fab_rst_n && snap_fab_rst_n
@@ -623,6 +630,18 @@ module srf_engine_tb;
     forget_groups();
   endtask
 
+  // called at a falling edge of fab_clk, with an offset that ends before the ports are sampled
+  task automatic fabric_reset(real offset);
+    #(offset);
+    fab_rst_n = 1'b0;
+    late_groups = rx_order;
+    flush_driver();
+    forget_groups();
+    cycles(short_hold_edges);
+    late_groups.delete();
+    fab_rst_n = 1'b1;
+  endtask
+
   task automatic run_plain();
     queue_case();
     power_up();
@@ -748,6 +767,55 @@ module srf_engine_tb;
     fab_rst_n = 1'b1;
     ready_forced = -1;
     wait_idle();
+
+    // third: resets while words leave one a cycle, at four points of the low phase of fab_clk
+    ready_forced = 1;
+    for (int i = 0; i < 4; i++) begin
+      int group = cut + 1 + i;
+      taken = words_taken;
+      queue_packet(group_packet[group], group);
+      while (words_taken < taken + 1 + 40 * i) @(cycle_done);
+      $display("fabric reset after %0d words of group %0d with result_ready high", words_taken - taken, group);
+      fabric_reset(i * (fab_period / 2.0 - sample_lead) / 4.0);
+    end
+    queue_packet(group_packet[last], last);
+    wait_idle();
+    drain();
+  endtask
+
+  task automatic run_reset_tree();
+    int tree = -1;
+    int busy;
+    int zero;
+    longint header_taken;
+    foreach (packet_type[p])
+      if (packet_type[p] == 1 && tree < 0) tree = p;
+    if (tree < 0 || group_packet.size() < 6 || group_packet[0] < tree)
+      fail("reset_tree needs a case with a tree ahead of at least six groups");
+    for (int packet = 0; packet <= group_packet[0]; packet++) queue_packet(packet, packet_group[packet]);
+    power_up();
+    wait_idle();
+
+    // a tree header held behind a busy group, cut one to five cycles after it is taken
+    for (int delay = 1; delay <= 5; delay++) begin
+      busy = 1 + (delay - 1) % 4;
+      header_taken = accepted_beats + packet_length[group_packet[busy]] + 1;
+      queue_packet(group_packet[busy], busy);
+      queue_beat(case_beats[packet_first[tree]], -1);
+      wait_accepted(header_taken);
+      cycles(delay - 1);
+      $display("fabric reset %0d fab_clk cycles after the tree header, group %0d computing", delay, busy);
+      fabric_reset((delay - 1) * (fab_period / 2.0 - sample_lead) / 5.0);
+
+      // an empty tree until the next whole tree packet
+      zero = zero_group(group_packet.size() - delay);
+      queue_packet(group_packet[group_packet.size() - delay], zero);
+      zero = zero_group(busy);
+      queue_packet(group_packet[busy], zero);
+      queue_packet(tree, -1);
+      queue_packet(group_packet[busy], busy);
+      wait_idle();
+    end
     drain();
   endtask
 
@@ -755,7 +823,7 @@ module srf_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
     if (test_name == "reset_core" || test_name == "reset_fab") case_name = "partial";
-    if (test_name == "backpressure") case_name = "wrap";
+    if (test_name == "backpressure" || test_name == "reset_tree") case_name = "wrap";
     if (test_name == "reconfig") begin
       gap_pct = 20;
       ready_pct = 80;
@@ -776,7 +844,8 @@ module srf_engine_tb;
     void'($value$plusargs("fab_phase_ns=%f", fab_phase));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 64'h2545_f491_4f6c_dd1d + 1;
     void'($value$plusargs("period_ns=%f", core_period));
-    ready_forced = test_name == "workload" || test_name == "smoke" || test_name == "bigleaf" ? 1 : -1;
+    ready_forced = test_name == "workload" || test_name == "smoke" || test_name == "bigleaf" || test_name == "reset_tree"
+                   ? 1 : -1;
     $display("run %s on case %s: core_clk %.3f ns, fab_clk %.3f ns, gaps %0d%%, result_ready %s", test_name, case_name,
              core_period, fab_period, gap_pct,
              ready_forced == 1 ? "high" : ready_stalls ? "stalls" : $sformatf("%0d%%", ready_pct));
@@ -795,6 +864,7 @@ module srf_engine_tb;
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
+      "reset_tree": run_reset_tree();
       "reconfig": run_reconfig();
       "smoke", "backpressure", "capacity", "partial", "empty", "wrap", "bigleaf": run_plain();
       default: fail($sformatf("unknown test %s", test_name));
