@@ -28,9 +28,13 @@ report_corners "global route, clock balanced"
 # config registers' clock gates, which the placement estimate had passed. Setup repair here once lengthened the
 # unbuffered channel reset nets; those nets now have repeaters from placement on.
 global_route -start_incremental
+# Every violating endpoint is repaired here: on the global route of d1664d6 the repair of the worst alone
+# (-repair_tns 0) left -76.5 ps at SS on those clock-gate enables, and a session that repaired all 93 endpoints
+# reached +12.8 ps with 45 cells resized and 2 buffers removed, and kept it through the hold repair.
+set route_setup_repair_passes 10
 repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes -max_iterations $setup_repair_iterations \
-    -skip_last_gasp -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -max_passes $route_setup_repair_passes -max_iterations $setup_repair_iterations \
+    -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
