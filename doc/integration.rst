@@ -6,8 +6,10 @@ Integration
 is on the west edge, where the fabric router abuts, and the supply enters from above through the straps on M8 and
 M9. A 30 x 30 um keep-out on the south edge is left free for the die's thermal sensor and process monitor.
 
-Figures measured on a layout name the run that measured them. The layout handed off is the one that ``make
-signoff`` built from an empty folder at 0494b84, and its figures are named after that run. Figures marked c5c5366
+Figures measured on a layout name the run that measured them. The layout of the current sources is the one that
+``make signoff`` built at 7a88216, which misses hold at the column-0 tiles' scan inputs and is not signed off
+(Runs). Release 1.0, the layout of the make signoff of 0494b84, passed sign-off but predates the fabric-reset
+repair of the RTL and the derated check arcs. Figures marked c5c5366
 come from the release build of that commit, at the earlier outline of a 126.144 x 100 um tile. The views of the
 build that is handed off take precedence over every figure here. Figures that rest on the typical-only SRAM model
 or on an abstract are marked as estimates.
@@ -133,9 +135,9 @@ command measures each level at the typical corner, at the power of the workload 
 =============== ====== =============================================== ====================================
 level           share  static drop                                     run
 =============== ====== =============================================== ====================================
-``force_tile``  0.5%   0.12% on VDD, 0.11% on VSS, from its own M5    sign-off, make signoff of 0494b84
+``force_tile``  0.5%   0.12% on VDD, 0.11% on VSS, from its own M5     sign-off, make signoff of 7a88216
                        pins
-``srf_engine``  2.5%   1.04% on VDD, 1.12% on VSS, from the bump       sign-off, make signoff of 0494b84
+``srf_engine``  2.5%   1.04% on VDD, 1.12% on VSS, from the bump       sign-off, make signoff of 7a88216
                        points, estimate
 =============== ====== =============================================== ====================================
 
@@ -160,8 +162,8 @@ with the activity of the top-level testbench's clustered workload (``+test=workl
 ================= ================================ ==========================================
 level             power at TT on the workload      run
 ================= ================================ ==========================================
-``srf_engine``    235.5 mW, estimate               sign-off, make signoff of 0494b84
-``force_tile``    15.07 mW                         sign-off, make signoff of 0494b84
+``srf_engine``    235.8 mW, estimate               sign-off, make signoff of 7a88216
+``force_tile``    15.07 mW                         sign-off, make signoff of 7a88216
 ================= ================================ ==========================================
 
 The top's figure includes the twelve tiles at the power of the tile's own run and the six SRAMs at 4 mW each, the
@@ -181,35 +183,36 @@ clock           ``func``   ``shift``  distribution
 =============== ========== ========== ====================================================================
 
 The two clocks are asynchronous. Both levels are timed with 25 ps of setup and 8 ps of hold uncertainty on every
-clock in both modes, with derates of 5% on cells and nets and 10% on the SRAMs. That uncertainty is assumed to
-cover the jitter of the chip's clocks at the pins. The skew limit is 100 ps over the compute domain, tiles
+clock in both modes, with derates of 5% on cells and nets and 10% on the SRAMs, whose setup and hold checks take the
+10% too (55 ps for the 50 ps of the view). That uncertainty is assumed to cover the jitter of the chip's clocks at
+the pins. The skew limit is 100 ps over the compute domain, tiles
 included.
 
 ========================================================== ======== ======== ====================================
 skew of ``core_clk``                                       SS       FF       run
 ========================================================== ======== ======== ====================================
-flat timing, every one of the 97,154 compute registers     69.4 ps  68.6 ps  project checks, make signoff of
-                                                                             0494b84
-top's final report, tiles at their clock window            67.4 ps  66.9 ps  final report, make signoff of
-                                                                             0494b84
+flat timing, every one of the 97,154 compute registers     79.3 ps  80.9 ps  project checks, make signoff of
+                                                                             7a88216
+top's final report, tiles at their clock window            79.3 ps  79.2 ps  final report, make signoff of
+                                                                             7a88216
 ========================================================== ======== ======== ====================================
 
 The root insertion delay of each clock, from its pin to the registers, is written for each corner by the
 clock-latency fragment of the views (Hand-off views). The fragment gives the least and the greatest arrival as
 ``set_clock_latency`` and the mean over the registers in a comment. The port budgets below count from that mean.
-In the views of the make signoff of 0494b84:
+In the views of the make signoff of 7a88216:
 
 =============== ====== ================= ============ ============================================================
 clock           corner registers         mean         least to greatest, the SRAMs' and tiles' pins included
 =============== ====== ================= ============ ============================================================
-``core_clk``    SS     8,900             702.0 ps     675.9 to 738.4 ps
-``core_clk``    FF     8,900             498.4 ps     465.6 to 530.1 ps
-``fab_clk``     SS     1,150             190.3 ps     168.6 to 200.5 ps
-``fab_clk``     FF     1,150             127.7 ps     111.9 to 134.2 ps
+``core_clk``    SS     8,900             745.1 ps     719.9 to 784.9 ps
+``core_clk``    FF     8,900             521.5 ps     495.8 to 569.7 ps
+``fab_clk``     SS     1,150             179.4 ps     160.5 to 189.7 ps
+``fab_clk``     FF     1,150             118.5 ps     101.7 to 125.4 ps
 =============== ====== ================= ============ ============================================================
 
 The tiles' registers sit a further 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF behind the tiles'
-``core_clk`` pins (Hand-off views). The top's final report reads a ``fab_clk`` skew of 31.9 ps at SS and 25.4 ps
+``core_clk`` pins (Hand-off views). The top's final report reads a ``fab_clk`` skew of 33.8 ps at SS and 27.9 ps
 at FF, which no limit bounds.
 
 Port budgets
@@ -292,7 +295,7 @@ chains           ports                                  clock        contents
 11               ``scan_in[11]``, ``scan_out[11]``      ``fab_clk``  the top's fabric-domain flip-flops
 ================ ====================================== ============ ===================================================
 
-In the make signoff of 0494b84 the chains hold 98,298 flip-flops. Each tile has four chains of 1,838 or 1,839
+In the make signoff of 7a88216 the chains hold 98,298 flip-flops. Each tile has four chains of 1,838 or 1,839
 flip-flops, 7,354 in all, so chains 0 to 7 hold 11,028 or 11,034 each, and chains 8 to 11 hold the other 10,050
 together. The project's scan shift check traces every chain and gives its length (Project checks, Scan shift).
 A tile chain starts at a rising-edge flip-flop and ends at a falling-edge one, so the next tile captures half a
@@ -302,7 +305,7 @@ SRAM model
 ----------
 
 The ``fakeram_256x128`` of the kit has a typical timing view only, and no layout. The SRAMs are therefore timed
-with a 10% derate in place of 5%, counted at 4 mW each for power and static drop, and taken as their LEF pins by
+with a 10% derate in place of 5%, on their delays and on their setup and hold checks, counted at 4 mW each for power and static drop, and taken as their LEF pins by
 the layout checks. The following figures rest on that model and are estimates: the top's setup and hold on every
 path into or out of an SRAM, the top's power and the top's static drop. The chip must time the SRAM paths again
 with the production macro's views at SS and FF, replace the empty SRAM cells of the GDS with its layout, and run
@@ -336,7 +339,13 @@ for its clock: they take a 35 ps edge at ``core_clk`` at SS and 19 ps at FF, the
 deliver, since the insertion inside the tile grows with that edge. Beside each tile model the tile's flow writes
 its registers' clock window (``force_tile_ss.clock``, ``force_tile_ff.clock``): the least and the greatest late
 clock arrival after the pin, 238.4 to 285.9 ps at SS and 145.8 to 165.9 ps at FF on the tile of the make signoff of
-0494b84, against which the top balances its own registers.
+7a88216, against which the top balances its own registers.
+
+The setup and hold arcs carry the level's derates (5% on cells and nets, 10% on the SRAMs) on the data path and
+the clock insertion that they hold, so the chip must not derate them again. In the views of the make signoff of
+7a88216 the derates moved the top's arcs by +9.6 to +40.4 ps (setup) and +12.4 to +57.3 ps (hold) at SS, and
++6.2 to +28.0 ps and +7.6 to +35.9 ps at FF. The clock-to-output arcs are delay arcs and carry no derate, so the
+chip derates them with its own cells.
 
 Layout checks
 -------------
@@ -353,9 +362,9 @@ would.
      - does not judge
    * - ``drc``
      - The flow's KLayout deck, on a sample of the die's 10 um windows (461 of 2,304 in the make signoff of
-       0494b84).
-     - The windows outside the sample, and the rules that stock blocks break too (18 rules with 379,178 markers in
-       the make signoff of 0494b84, counted and not judged).
+       7a88216).
+     - The windows outside the sample, and the rules that stock blocks break too (18 rules with 378,676 markers in
+       the make signoff of 7a88216, counted and not judged).
    * - ``lvs``
      - Each cell's layout against its library's, the GDS's metal and vias traced to every pin with the supplies
        (opens, shorts, ports), and every n-well reaching a tap.
@@ -369,10 +378,9 @@ checks that these do not replace.
 Runs
 ----
 
-``make signoff`` ran from an empty folder at 0494b84 and built both levels without a stop. Each level's sign-off
-in that run failed on one item only, a pending row under which nothing failed any more (``record`` for the tile,
-``electrical`` for the top); the rows were removed (1649070, de7ac20) and the sign-off command was run again on
-the same databases.
+``make signoff`` at 7a88216 built the layout of the current sources. The build folder was empty at the start of
+the work. The tile and the top up to its clock tree were built on the files of d1664d6, which the make found up to
+date by content, and the make ran from the top's global route on.
 
 .. list-table::
    :header-rows: 1
@@ -380,24 +388,23 @@ the same databases.
 
    * - run
      - result
-   * - ``signoff run signoff/force_tile.toml`` in the make signoff of 0494b84
-     - SIGNOFF FAIL, 26 passed, failed ``record`` on its stale pending row; setup +3.5 ps at SS, hold +8.0 ps at FF
-   * - ``signoff run signoff/force_tile.toml`` again, at 1649070, and with ``--release``
-     - SIGNOFF PASS force_tile, 26 passed; with ``--release``, 27 passed
-   * - ``signoff run signoff/srf_engine.toml`` in the make signoff of 0494b84
-     - SIGNOFF FAIL, 28 passed (goals and levels among them), failed ``electrical`` on its stale pending row; setup
-       +26.9 ps at SS, hold +8.0 ps at FF, worst slew 286.9 ps at SS
-   * - ``signoff run signoff/srf_engine.toml`` again, at de7ac20
-     - SIGNOFF PASS srf_engine, 29 passed
-   * - ``make release`` at f7e9f8a, on the same databases
-     - SIGNOFF PASS force_tile, 27 passed; SIGNOFF PASS srf_engine, 30 passed, ``record`` within the figures of
-       the make signoff of 0494b84
+   * - ``signoff run signoff/force_tile.toml`` in the make signoff of 7a88216
+     - SIGNOFF PASS force_tile, 26 passed; setup +3.5 ps at SS, hold +8.0 ps at FF
+   * - ``signoff run signoff/srf_engine.toml`` in the make signoff of 7a88216
+     - SIGNOFF FAIL srf_engine, 27 passed (levels and goals among them), failed ``slack`` and ``clocks``: setup
+       +52.3 ps at SS, hold -19.9 ps at FF into ``g_column[0].u_tile_north/scan_in[2]`` and -20.8 ps at FF from
+       ``scan_en`` in ``shift``, and a 147.5 ps clock edge at TT at ``u_walk/box_half[85]`` against 60 ps
    * - ``make checks``, flat timing of both levels, in the same run
-     - worst setup +8.1 ps at SS, worst hold +3.7 ps at FF, in both modes
+     - worst setup +9.6 ps at SS; hold -11.2 ps at FF at a column-0 tile's chain head (``func``) and -20.8 ps at FF
+       from ``scan_en`` (``shift``), so the check fails
    * - ``make checks``, skew, scan shift, SLVT share, utilization, channels, and every bad input
      - every check passes, and every bad input fails as it must
    * - ``make views``, ``make check-model_ports``, ``make check-model_ports-bad`` on the same build
-     - every view written; every arc within 2 ps; the shifted model fails
+     - every view written; every arc within 2 ps with the derates on both sides; the model with a setup arc shifted by 50 ps fails on its two arcs, and the top's slow model as written without the derates fails on all 550 check arcs
+   * - ``make release`` on the same build
+     - not run
+   * - release 1.0, the make signoff of 0494b84 and ``make release`` at f7e9f8a, before the changes of d1664d6
+     - SIGNOFF PASS at both levels (27 and 30 passed with ``--release``); ``runs/signoff-0494b84.rst``
 
 The following were not run:
 

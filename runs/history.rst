@@ -5,6 +5,15 @@ Each release build below was built by ``make signoff`` and is described in the r
 outline of the release builds is a tile of 126.144 x 100 um (122.688 x 100 um before 32c6109) and a die of
 1,091.232 x 215.460 um, about five times as wide as tall.
 
+Release build of 0494b84
+------------------------
+
+Release 1.0 is the layout that ``make signoff`` built from an empty folder at 0494b84, recorded in
+``runs/signoff-0494b84.rst``: SIGNOFF PASS at both levels once two stale pending rows were removed, and ``make
+release`` at f7e9f8a read SIGNOFF PASS force_tile (27 passed) and srf_engine (30 passed). Its RTL has the two
+fabric-reset faults that d1664d6 mends, and its models and SRAM checks carry no derate on their check arcs. The
+layout of 7a88216 (``runs/signoff-7a88216.rst``) follows it.
+
 Working builds of the 956 x 239 um outline
 ------------------------------------------
 

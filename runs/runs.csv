@@ -51,3 +51,6 @@ srf_engine-route-outline-112,srf_engine,final,69.4,0.0,-4.2,0,0,,,"working folde
 srf_engine-levelled-420fbc0,srf_engine,final,26.9,0.0,7.7,0,0,,53187,"working folder, synthesis to detailed route at 4814378 (tiles balanced on their late clock window), ECO and final at 420fbc0 (routed levelling, capture-clock swaps): detailed route 0 violations in 7,714 s on 12 threads; flat skew 69.4 ps at SS, flat setup -13.5 ps into g_column[0]"
 signoff-0494b84-tile,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"make signoff from an empty folder at 0494b84: sign-off passes all but record's stale pending row; SIGNOFF PASS again at 1649070, --release PASS (27 passed)"
 signoff-0494b84-top,srf_engine,final,26.9,0.0,8.0,0,0,8028,53187,"make signoff from an empty folder at 0494b84: detailed route 0 violations in 3,834 s on 12 threads; sign-off 28 passed, electrical failed only on its stale pending row; flat setup +8.1 ps at SS, flat hold +3.7 ps at FF, flat skew 69.4 / 68.6 ps"
+srf_engine-grt-tns-d1664d6,srf_engine,global_route,-76.5,-1338.2,-2.9,,,,,global route at d1664d6 with the derated tile models and SRAM checks: setup repair of the worst endpoint alone (-repair_tns 0) left the config registers' clock-gate enables failing; its detailed route was stopped at the third pass
+signoff-7a88216-tile,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"make signoff at 7a88216: SIGNOFF PASS force_tile, 26 passed; figures equal those of 0494b84"
+signoff-7a88216-top,srf_engine,final,52.3,0.0,-19.9,0,0,8118,54381,"make signoff at 7a88216 (global route repairs every violating endpoint: +12.8 ps at SS there): detailed route 0 violations in 3,375 s on 12 threads; SIGNOFF FAIL, 27 passed, slack (hold at column-0 tile scan inputs, -19.9 ps at FF; scan_en in shift, -20.8 ps) and clocks (147.5 ps edge at u_walk/box_half[85]); flat hold -11.2 ps at FF"
