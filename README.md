@@ -13,8 +13,7 @@ model in any order. Trees, particles, groups and configuration arrive as packets
 ## Status
 
 **Open: the top misses hold by up to 21 ps at FF and a clock-slew limit at one register, so it is not signed
-off.** `signoff` is the project's sign-off,
-and only its SIGNOFF PASS counts. Release 1.0, the layout of the `make signoff` of 0494b84 (SIGNOFF PASS at both
+off.** `signoff` is the project's sign-off, and only its SIGNOFF PASS counts. Release 1.0, the layout of the `make signoff` of 0494b84 (SIGNOFF PASS at both
 levels, `runs/signoff-0494b84.rst`), predates three changes that reach the layout: the fabric-reset repair of the
 RTL (d1664d6), the 10% derate on the SRAMs' setup and hold checks, and the derates on the setup and hold arcs of
 the tile models that the top reads and of the hand-off models of both levels.
@@ -26,8 +25,8 @@ in its final report), and the sign-off command fails it on two checks. `slack`: 
 tiles' scan inputs, and in `shift` mode from `scan_en` to the clock-gate enable of the fabric FIFO's head slot
 (-20.8 ps at FF). `clocks`: the clock pin of `u_walk/box_half[85]` has a 147.5 ps edge at TT against 60 ps; the
 register hangs on a level-4 net of the top's register tree (a BUFx24 driving 17 leaf buffers), not on a leaf, and
-the step that put it there was not traced. The project's flat timing fails on the same hold paths (-11.2 ps and -20.8 ps at FF), and every
-other project check passes. The flow's hold stages at the tiles' scan inputs judge them on the global route, where
+the step that put it there was not traced. The project's flat timing fails on the same hold paths (-11.2 ps and
+-20.8 ps at FF), and every other project check passes. The flow's hold stages at the tiles' scan inputs judge them on the global route, where
 `scan_in[0]` read +39.2 ps at FF and then -8.6 ps on the routed wires. An ECO that puts BUFx2 stages at those pins
 on the routed database placed its 17 stages, but its detailed route worked over the whole die and was stopped
 for time, so no mend has been run (`runs/signoff-7a88216.rst`).
