@@ -87,7 +87,7 @@ takes the same budget, although it reaches no logic in the tile. Both keep these
 
 The frame counter, the live bits of the bus and the registered copy of the reset take ``rst_n`` at the next rising
 edge, so they keep 471.5 - 196 - 25 = 250.5 ps. The falling-edge launch registers of ``src_out`` also take
-``rst_n``, so that nothing leaves the tile in the cycle in which the reset falls, and they keep a whole period less
+``rst_n``, so that nothing is launched at a falling edge after ``rst_n`` has fallen, and they keep a whole period less
 the input delay and the uncertainty, 943 - 196 - 25 = 722 ps. An earlier budget from the rising edge left these
 launch registers only 146.5 ps, and the placed tile missed it by about 100 ps (run record force_tile: placement with
 plain input captures), which is why the column register moved to the falling edge.

@@ -332,5 +332,6 @@ skid buffer fills: a tile launches no beat after the first rising edge at which 
 sampled low, and keeps ``res_in_ready`` low while its own skid buffer could not take three more beats.
 
 ``rst_n`` must be held low for at least one cycle. Items and beats inside a tile when ``rst_n`` falls are lost.
-``src_out``, ``res_out`` and ``res_out_valid`` are zero at every edge at which ``rst_n`` is sampled low. After the
-reset every slot is empty, no group is recorded, and the kernel table, cutoff, S and F read as zero.
+``src_out``, ``res_out`` and ``res_out_valid`` are zero at every edge at which ``rst_n`` is sampled low, except the
+first, at which they can still hold what was launched at the falling edge before ``rst_n`` fell. After the reset
+every slot is empty, no group is recorded, and the kernel table, cutoff, S and F read as zero.

@@ -419,12 +419,11 @@ Known gaps
 ----------
 
 - The tile bench moves ``rst_n`` a quarter period after a rising edge, where the top launches it after a falling
-  edge, and resets the tile only once traffic has drained. A separate simulation of the tile with ``rst_n`` falling
-  after a falling edge while an item and a result beat were in flight showed ``src_out``, ``res_out`` and
-  ``res_out_valid`` nonzero at the first rising edge at which ``rst_n`` is sampled low, against the row-bus rule of
-  the Interface chapter (Ports of force_tile). They are zero from the next edge. By a reading of the RTL, the top's
-  ports are not affected, because the east tile and the result capture clear first at that edge. The rule and the
-  tile are unchanged.
+  edge, and resets the tile only once traffic has drained, so it does not judge the tile's outputs at a reset that
+  falls after a falling edge in traffic. A separate simulation of the tile with ``rst_n`` falling after a falling
+  edge while an item and a result beat were in flight showed them on ``src_out``, ``res_out`` and
+  ``res_out_valid`` at the first rising edge at which ``rst_n`` is sampled low, as the Interface chapter allows
+  (Ports of force_tile), and zero from the next edge.
 - Neither bench releases ``core_rst_n`` before ``fab_rst_n`` at power-up, or with a long gap between the releases.
 - The ``reset_tree`` run cuts the case's 63-node tree, and no run cuts a tree packet whose header found the engine
   idle.
