@@ -199,4 +199,9 @@ of their wires: ``clknet_4_10__leaf_clock_top_registers_clock`` at 226.6 ps at S
 the tree stage adds for ``u_node_sram_high``'s clock beside the nearest leaf, and
 ``clknet_4_2__leaf_clock_top_registers_clock`` at 150.4 ps. No register or SRAM clock pin is on them; sign-off's
 clock-edge limit covers register clock pins, and these inputs are within the 320 ps limit of the electrical check.
-They were read in the tree stage's log and not traced further.
+Read on the routed top of this build with the flow's extracted parasitics (``runs/scripts/branch_slew_243ea58.tcl``,
+run after the make signoff), the edges are lower: on ``clknet_4_10__leaf_clock_top_registers_clock`` 157.4 ps at SS
+and 127.4 ps at FF at the inputs of the ``u_node_sram_high`` clock driver and of ``clkbuf_leaf_14``, the far end of
+the net (11 loads, 22.5 fF of wire), and on ``clknet_4_2__leaf_clock_top_registers_clock`` 146.6 ps at SS at
+``clkbuf_leaf_173`` (17 loads, 19.9 fF of wire). Each is the input of a BUFx12f, whose output edge is what the
+registers and the SRAM see.

@@ -23,10 +23,8 @@ netlists' timing. Release 1.0 (the layout of 0494b84, `runs/signoff-0494b84.rst`
 layout, without those changes.
 
 Open: `make release` on this layout (not run); power and static drop at SS and FF; a tile bench whose resets fall
-only after a rising edge and once traffic has drained (listed under Known gaps in the verification chapter); two
-branch nets of the top's register tree that bring 150 to 227 ps edges at SS to tree-buffer inputs, no register
-clock pin among them (seen in the tree stage's log, `runs/signoff-243ea58.rst`); and the runs listed under Runs in
-the integration chapter.
+only after a rising edge and once traffic has drained (listed under Known gaps in the verification chapter); and
+the runs listed under Runs in the integration chapter.
 
 The script of a hold ECO tried on the routed top of 7a88216, which later layouts do not need, is kept in
 `runs/scripts/hold_eco_7a88216.tcl`, outside the flow and CI; it runs on the build of 7a88216. Earlier layouts and
