@@ -48,7 +48,8 @@
       "+test=tile_r1",
       "+test=hop",
       "+test=feedthrough",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=reset_falling"
     ]
   },
   "spec": "doc/interface.rst",

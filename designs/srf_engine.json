@@ -85,7 +85,7 @@
       "+test=reconfig",
       "+test=capacity",
       "+test=partial",
-      "+test=empty",
+      "+test=reset_order",
       "+test=wrap",
       "+test=bigleaf",
       "+test=reset_tree"

@@ -47,6 +47,8 @@ an offered result word stays valid and unchanged until taken    unless ``fab_rst
                                                                 first edge after it rises
 ``fabric_ready`` and ``result_valid`` are low                   from the fifth edge after ``fab_rst_n`` falls to the
                                                                 first edge after it rises
+``fabric_ready`` and ``result_valid`` are low                   in ``reset_order``, at every edge at which one reset
+                                                                has risen and the other is still low
 =============================================================== =====================================================
 
 A nonzero ``result_data`` during a fabric reset is reported with the number of edges since ``fab_rst_n`` fell.
@@ -105,10 +107,10 @@ Runs
      - partial
      - 1,000 particles, with a group of four right behind the first full group, so the last group holds 40; 10% gaps, 90% ready
      - R4, C1
-   * - ``+test=empty``
+   * - ``+test=reset_order``
      - empty
-     - a group that accepts no source between two that do; 10% gaps, 90% ready
-     - walk
+     - both resets low for 40 cycles, ``core_rst_n`` released first and ``fab_rst_n`` 400 cycles later, then the case; then both low again for 40 cycles, ``fab_rst_n`` released first and ``core_rst_n`` 400 cycles later, then the case again. Between the releases the first beat is offered at every edge and ``result_ready`` is high, and neither port may transfer. The beat must be taken at the first edge at which ``fabric_ready`` is high, and both passes must return every word of the case, which holds a group that accepts no source between two that do; 10% gaps, 90% ready after the releases
+     - reset order, walk
    * - ``+test=wrap``
      - wrap
      - particles and groups across the box edges; 10% gaps, 90% ready
@@ -119,7 +121,8 @@ Runs
      - R3, R5
 
 ``+case``, ``+gaps``, ``+ready`` and ``+seed`` change the case, the idle-gap percentage, the ready percentage and
-the seed of the bench's own random sequence.
+the seed of the bench's own random sequence. ``+test=empty`` runs the ``empty`` case once after the ordinary
+power-up. Sign-off runs ``reset_order`` in its place, because it allows a bench at most twelve runs.
 
 The ``reconfig`` case ends with two configurations that each make every register or adder path change a result.
 In both, the group holds 48 i-particles at one position, so that every tile computes the same pairs.
@@ -151,9 +154,10 @@ Tile testbench
 The bench acts as the west neighbour on ``src_in``, ``res_out`` and ``res_out_ready``, and as the east neighbour on
 ``src_out``, ``res_in``, ``res_in_valid`` and ``res_in_ready``. It launches its signals at the falling edge of
 ``core_clk`` and samples the tile's outputs 50 ps before each rising edge. ``rst_n`` changes a quarter period
-after a rising edge, as from the column's reset register, so that no falling-edge register of the tile races it.
-The bench keeps its own copy of the frame counter, which holds phase 3 while ``rst_n`` is sampled low. ``rst_n`` is
-low for the first nine rising edges.
+after a rising edge, so that no falling-edge register of the tile races it. In the ``reset_falling`` run it changes
+196 ps after a falling edge instead, the latest that the column's reset register may deliver it (Tile constraints,
+Reset). The bench keeps its own copy of the frame counter, which holds phase 3 while ``rst_n`` is sampled low.
+``rst_n`` is low for the first nine rising edges, eight in ``reset_falling``.
 
 Items from ``items.hex`` are launched in order. Sources, marks and configuration items go in phase 3 and loads in
 phases 0 to 2. A load after a start or clear mark waits until the mark has left the tile, and an end mark waits
@@ -175,10 +179,16 @@ A case can reset the tile in mid-traffic. Each line of its ``resets.txt`` (``ITE
 ``ITEM`` back until every result of the end marks sent has come back, no beat from the east is outstanding and
 ``WAIT`` edges have passed since the last launch, then holds ``rst_n`` low for ``HOLD`` rising edges. With
 ``LOAD`` set to 1, the reset starts in phase 2 together with a load for another tile, which arrives in phase 3, the
-last phase before ``rst_n`` is sampled low. The items in the tile, that load included, are lost. While ``rst_n`` is
-sampled low, ``src_out`` must be zero, and no item that was due is expected afterwards. The model runs the items
-after each reset on a tile fresh from reset, so every register is zero, the slots are empty and no group is
+last phase before ``rst_n`` is sampled low. The items in the tile, that load included, are lost. The model runs the
+items after each reset on a tile fresh from reset, so every register is zero, the slots are empty and no group is
 recorded. The file must exist, and it is empty for a case without resets.
+
+At every edge at which ``rst_n`` is sampled low, ``src_out``, ``res_out`` and ``res_out_valid`` must be zero,
+except at the first edge of a reset. There ``src_out`` may instead hold the item due at that edge, and ``res_out``
+a valid beat that is in flight: one from the east not yet returned, or one of the tile's own beats still due for
+the end mark in progress. Everything in the tile is then lost. No item that was due is expected afterwards, the
+beats from the east are no longer expected, and each own beat taken before the reset must be one of its end
+mark's results.
 
 The ``tile_table`` case loads four kernel tables with random entries, each followed by a group whose sources
 visit every segment twelve times. The second table flips the sign and fraction of every entry of the first and
@@ -219,6 +229,10 @@ case.
      - tile_basic
      - ``res_out_ready`` low for 20 to 400 cycles, high for 5 to 80, or random; 600 beats from the east at every allowed cycle; 10% idle launch slots
      - skid rule
+   * - ``+test=reset_falling``
+     - tile_basic
+     - ``rst_n`` moves 196 ps after a falling edge, and 1,200 beats from the east arrive in 40% of cycles. Two resets cut the case, each after the first falling edge at which the tile launches an item on ``src_out`` and a beat on ``res_out`` while its own beats of an end mark are leaving and a beat from the east is inside: one of three edges during the first group's results, one of a single edge during the third group's. The first edge of each reset may show only the item due or a beat in flight, and the second and third edges, and the edge after the single-edge reset, nothing. After each reset the case starts again from its first item, and the third pass must return every result of the case
+     - reset at the first edge
 
 Running the benches
 -------------------
@@ -364,66 +378,70 @@ target, which prints one line for each task. CI runs it.
 Results
 -------
 
-``signoff run signoff/force_tile.toml --only design,bench -j 3`` passes every run of the tile, and
-``signoff run signoff/srf_engine.toml --only lock,design,bench,coverage,mutants -j 4`` every run of the top.
-Verilator 5.046 reports these times for the single runs (``walltime`` in each run's log, with four runs at a time
-for the top):
+``signoff run signoff/force_tile.toml --only design,bench,coverage,mutants -j 2`` passes every run of the tile,
+and ``signoff run signoff/srf_engine.toml --only design,bench,coverage,mutants -j 2`` every run of the top.
+Verilator 5.046 reports these times for the single runs (``walltime`` in each run's log of a run with ``--only
+design,bench -j 2``, so with two runs at a time):
 
 =========================== ========= ========
 run                         result    seconds
 =========================== ========= ========
-top ``smoke``               pass      0.06
-top ``workload``            pass      2.34
-top ``reset_core``          pass      3.01
-top ``reset_fab``           pass      1.88
-top ``backpressure``        pass      0.93
-top ``reconfig``            pass      1.12
-top ``capacity``            pass      0.94
-top ``partial``             pass      2.20
-top ``empty``               pass      0.19
-top ``wrap``                pass      0.36
-top ``bigleaf``             pass      0.27
-top ``reset_tree``          pass      0.88
-tile ``tile_basic``         pass      0.01
-tile ``tile_r1``            pass      0.03
-tile ``hop``                pass      0.01
-tile ``feedthrough``        pass      0.06
-tile ``backpressure``       pass      0.02
+top ``smoke``               pass      0.031
+top ``workload``            pass      2.932
+top ``reset_core``          pass      3.451
+top ``reset_fab``           pass      1.578
+top ``backpressure``        pass      0.825
+top ``reconfig``            pass      1.127
+top ``capacity``            pass      1.016
+top ``partial``             pass      2.446
+top ``reset_order``         pass      0.323
+top ``wrap``                pass      0.458
+top ``bigleaf``             pass      0.173
+top ``reset_tree``          pass      0.794
+tile ``tile_basic``         pass      0.004
+tile ``tile_r1``            pass      0.018
+tile ``hop``                pass      0.003
+tile ``feedthrough``        pass      0.049
+tile ``backpressure``       pass      0.010
+tile ``reset_falling``      pass      0.011
 =========================== ========= ========
 
-The 12 top runs take 14.2 s together. The ``workload`` run measured a window of 53,787 core cycles for 622,544
+The 12 top runs take 15.1 s together. The ``workload`` run measured a window of 53,787 core cycles for 622,544
 interactions::
 
     FIGURE sustained_pct 96.5
     FIGURE step_pct 92.5
 
-The tile's mutant run, with ``-j 3``, took 3 min 15 s, and the top's run above, with ``-j 4``, 13 min 46 s, the
-mutants check alone taking the seconds below.
+In ``reset_falling`` the tile showed the item due on ``src_out`` and a valid beat on ``res_out`` at the first edge of
+both resets, and nothing at the later edges. In ``reset_order`` the first beat was taken 11 ``fab_clk`` edges after
+``fab_rst_n`` rose when ``core_rst_n`` was released first, and 20 edges after ``core_rst_n`` rose when ``fab_rst_n``
+was released first.
+
+The tile's mutant run took 2 min 12 s and the top's 23 min 11 s, both with ``-j 2``, the mutants check alone taking
+the seconds below.
 
 ============ ============== ================ ============== ============== ========
 level        all mutants    control mutants  lines          branches       seconds
 ============ ============== ================ ============== ============== ========
-force_tile   29 of 30       20 of 20         99.3%          98.7%          192
-srf_engine   28 of 30       19 of 20         99.6%          98.3%          824
+force_tile   29 of 30       20 of 20         99.3%          98.7%          130
+srf_engine   28 of 30       19 of 20         99.6%          98.3%          1389
 ============ ============== ================ ============== ============== ========
 
 The tile's run leaves one survivor, ``tile_slots.sv:58``, and the top's run leaves three, in ``fp24_multiply``,
 ``tile_kernel_table`` and ``srf_packet_decoder``. ``srf_async_fifo.sv:106`` survived an earlier run of the top
 (27 of 30 and 18 of 20) and is not among the survivors of the run in the table.
 
-Built with ``--x-assign unique --x-initial unique``, the tile runs and the top's smoke, reset_fab, reset_tree and
-partial runs pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every run of both benches
-passes from all ones (``+verilator+rand+reset+1``). The walk's step-bound assertion is held off until the first reset.
+Built with ``--x-assign unique --x-initial unique``, the tile runs and the top's smoke, reset_fab, reset_tree,
+partial and reset_order runs pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every run of
+both benches passes from all ones (``+verilator+rand+reset+1``). The walk's step-bound assertion is held off until
+the first reset.
 
 Known gaps
 ----------
 
-- The tile bench moves ``rst_n`` a quarter period after a rising edge, where the top launches it after a falling
-  edge, and resets the tile only once traffic has drained, so it does not judge the tile's outputs at a reset that
-  falls after a falling edge in traffic. A separate simulation of the tile with ``rst_n`` falling after a falling
-  edge while an item and a result beat were in flight showed them on ``src_out``, ``res_out`` and
-  ``res_out_valid`` at the first rising edge at which ``rst_n`` is sampled low, as the Interface chapter allows
-  (Ports of force_tile), and zero from the next edge.
-- Neither bench releases ``core_rst_n`` before ``fab_rst_n`` at power-up, or with a long gap between the releases.
+- The tile runs other than ``reset_falling`` split the high phase into two delays that each round up to the
+  picosecond, so they apply a period of 944 ps in place of 943 ps.
+- The resets of ``reset_order`` overlap only from an idle engine. No run holds both resets low together while
+  packets or results are in flight.
 - The ``reset_tree`` run cuts the case's 63-node tree, and no run cuts a tree packet whose header found the engine
   idle.

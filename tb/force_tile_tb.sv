@@ -57,6 +57,8 @@ module force_tile_tb;
   int east_lead = 1;
   bit ready_stalls = 1'b0;
   bit forward_copies = 1'b0;
+  bit reset_after_fall = 1'b0;
+  real reset_lag = 0.196;
   longint unsigned random_state = 64'h3c6e_f372_fe94_f82b;
 
   // case contents
@@ -82,6 +84,14 @@ module force_tile_tb;
   int reset_left = reset_edges;
   bit reset_due = 1'b0;
   int resets_done = 0;
+
+  // resets that cut the case in traffic, then start it again from its first item
+  int cut_block[$];
+  int cut_hold[$];
+  int pass = 0;
+  bit restart_due = 1'b0;
+  int first_edge_items = 0;
+  int first_edge_beats = 0;
 
   // checking state
   logic [129:0] expected_src[longint];
@@ -113,6 +123,7 @@ module force_tile_tb;
   logic snap_res_out_ready = 1'b0;
   logic [3:0] snap_scan_out = '0;
   logic snap_rst_n = 1'b0;
+  int low_edges = 0;
   event cycle_done;
 
   // the verdict goes out before $error, because Verilator stops at the first $error
@@ -314,12 +325,17 @@ module force_tile_tb;
   function automatic void check_src();
     logic [129:0] due = '0;
 
-    // items in the tile when its reset is sampled are lost, and nothing leaves while it is low
+    // Items in the tile when its reset is sampled are lost, and nothing leaves while it is low, except that the
+    // first edge can still show the item due there, launched before rst_n fell.
     if (!snap_rst_n) begin
       longint lost[$];
+      if (low_edges == 1 && expected_src.exists(edges)) due = expected_src[edges];
       foreach (expected_src[edge_index]) lost.push_back(edge_index);
       foreach (lost[i]) expected_src.delete(lost[i]);
-      if (snap_src_out != '0) fail($sformatf("src_out %h at edge %0d while rst_n is low", snap_src_out, edges));
+      if (snap_src_out != '0 && snap_src_out !== due)
+        fail($sformatf("src_out %h at edge %0d, edge %0d at which rst_n is sampled low, where only %0s may show",
+                       snap_src_out, edges, low_edges, low_edges == 1 ? $sformatf("zero or %h", due) : "zero"));
+      if (snap_src_out != '0) first_edge_items++;
       return;
     end
 
@@ -381,7 +397,55 @@ module force_tile_tb;
     if (own_words.size() == block_count[blocks_done]) compare_block();
   endfunction
 
+  function automatic int copies(logic [63:0] beat, int first, int count);
+    int found = 0;
+    for (int i = first; i < first + count; i++)
+      if (expected_beats[i] == beat) found++;
+    return found;
+  endfunction
+
+  // a beat from the east not yet returned, or one of the own beats still due for the end mark in progress
+  function automatic bit in_flight(logic [63:0] beat);
+    int taken = 0;
+    if (east_outstanding.exists(beat)) return 1'b1;
+    close_empty_blocks();
+    if (blocks_done >= end_marks_sent || blocks_done >= block_count.size()) return 1'b0;
+    foreach (own_words[i])
+      if (own_words[i] == beat) taken++;
+    return copies(beat, block_first[blocks_done], block_count[blocks_done]) > taken;
+  endfunction
+
+  // beats inside the tile when rst_n is sampled low are lost, but those taken before must have been right
+  function automatic void lose_results();
+    foreach (own_words[i]) begin
+      int taken = 0;
+      foreach (own_words[k])
+        if (own_words[k] == own_words[i]) taken++;
+      if (copies(own_words[i], block_first[blocks_done], block_count[blocks_done]) < taken)
+        fail($sformatf("end mark %0d: beat %h, taken before the reset, is not one of its results", blocks_done,
+                       own_words[i]));
+    end
+    own_words.delete();
+    east_outstanding.delete();
+  endfunction
+
   function automatic void check_results();
+    if (!snap_rst_n) begin
+      if (snap_res_out_valid && low_edges == 1) begin
+        if (!in_flight(snap_res_out))
+          fail($sformatf("res_out beat %h at edge %0d, the first at which rst_n is sampled low, is no beat in flight",
+                         snap_res_out, edges));
+        first_edge_beats++;
+      end else if (snap_res_out_valid || snap_res_out != '0) begin
+        fail($sformatf("res_out %h res_out_valid %b at edge %0d, edge %0d at which rst_n is sampled low", snap_res_out,
+                       snap_res_out_valid, edges, low_edges));
+      end
+      lose_results();
+      out_low_run = snap_res_out_ready ? 0 : out_low_run + 1;
+      in_low_run = snap_res_in_ready ? 0 : in_low_run + 1;
+      return;
+    end
+
     if (snap_res_out_valid) begin
       if (out_low_run >= 1)
         fail($sformatf("res_out beat %h launched %0d edges after res_out_ready was sampled low", snap_res_out,
@@ -476,8 +540,39 @@ module force_tile_tb;
 
   function automatic bit finished();
     close_empty_blocks();
-    return next_item >= plan.size() && blocks_done >= block_count.size() && east_sent >= east_beats
-           && east_outstanding.num() == 0 && expected_src.num() == 0;
+    return pass >= cut_block.size() && next_item >= plan.size() && blocks_done >= block_count.size()
+           && east_sent >= east_beats && east_outstanding.num() == 0 && expected_src.num() == 0;
+  endfunction
+
+  // A cut falls as from the column's reset register, after the falling edge at which the tile launched an item
+  // and a result beat, while its own beats of the chosen end mark are leaving and beats from the east are inside.
+  function automatic bit cut_now();
+    close_empty_blocks();
+    return pass < cut_block.size() && rst_n && reset_left == 0 && !restart_due && src_out[129] && res_out_valid
+           && east_outstanding.num() > 0 && own_words.size() > 0 && blocks_done == cut_block[pass];
+  endfunction
+
+  function automatic void move_reset();
+    if (cut_now()) begin
+      $display("reset for %0d edges at edge %0d, %0d ps after a falling edge, with %0d of %0d beats of end mark %0d taken and %0d beats from the east inside",
+               cut_hold[pass], edges + 1, int'(reset_lag * 1000.0), own_words.size(), block_count[blocks_done],
+               blocks_done, east_outstanding.num());
+      reset_left = cut_hold[pass];
+      restart_due = 1'b1;
+      resets_done++;
+    end
+    rst_n = reset_left == 0;
+    if (reset_left > 0) reset_left--;
+  endfunction
+
+  // the case starts again from its first item on a tile fresh from reset
+  function automatic void restart_case();
+    pass++;
+    restart_due = 1'b0;
+    next_item = 0;
+    end_marks_sent = 0;
+    blocks_done = 0;
+    load_earliest = 0;
   endfunction
 
   function automatic void watchdog(bit progress);
@@ -491,6 +586,7 @@ module force_tile_tb;
   always @(negedge core_clk) begin
     bit judging;
     judging = edges > judge_edge;
+    low_edges = snap_rst_n ? 0 : low_edges + 1;
     phase = snap_rst_n ? (phase + 1) % 4 : 3;
     if (judging) begin
       // scan_out has no defined value in functional mode once the chains are stitched, so only X is judged
@@ -500,6 +596,7 @@ module force_tile_tb;
       check_src();
       check_results();
     end
+    if (!snap_rst_n && restart_due) restart_case();
     watchdog(snap_src_in[129] || snap_res_out_valid || snap_res_in_valid);
     launch_item();
     launch_east();
@@ -511,8 +608,15 @@ module force_tile_tb;
     int period_ps = int'(core_period * 1000.0);
     real high = real'(period_ps / 2) / 1000.0;
     real low = real'(period_ps - period_ps / 2) / 1000.0;
+    if (reset_after_fall && reset_lag >= low - sample_lead) fail("the reset lag does not fit the low phase");
     forever begin
-      #(low - sample_lead);
+      if (reset_after_fall) begin
+        #(reset_lag);
+        move_reset();
+        #(low - sample_lead - reset_lag);
+      end else begin
+        #(low - sample_lead);
+      end
       snap_src_in = src_in;
       snap_src_out = src_out;
       snap_res_in = res_in;
@@ -526,12 +630,16 @@ module force_tile_tb;
       edges++;
       #(sample_lead) core_clk = 1'b1;
 
-      // rst_n moves a quarter period after the edge, as from the column's reset register, because the tile's
-      // falling-edge launch reads it directly
-      #(high / 2.0);
-      rst_n = reset_left == 0;
-      if (reset_left > 0) reset_left--;
-      #(high - high / 2.0) core_clk = 1'b0;
+      // Unless it follows the falling edge, rst_n moves a quarter period after the rising edge, so that no
+      // falling-edge register of the tile races it.
+      if (reset_after_fall) begin
+        #(high) core_clk = 1'b0;
+      end else begin
+        #(high / 2.0);
+        rst_n = reset_left == 0;
+        if (reset_left > 0) reset_left--;
+        #(high - high / 2.0) core_clk = 1'b0;
+      end
     end
   endtask
 
@@ -552,12 +660,19 @@ module force_tile_tb;
       ready_stalls = 1'b1;
       gap_pct = 10;
     end
+    if (test_name == "reset_falling") begin
+      reset_after_fall = 1'b1;
+      east_beats = 1200;
+      east_pct = 40;
+      cut_block = '{1, 3};
+      cut_hold = '{3, 1};
+    end
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("east_lead=%d", east_lead));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 64'h2545_f491_4f6c_dd1d + 1;
     void'($value$plusargs("period_ns=%f", core_period));
     if (test_name != "tile_basic" && test_name != "tile_r1" && test_name != "hop" && test_name != "feedthrough"
-        && test_name != "backpressure")
+        && test_name != "backpressure" && test_name != "reset_falling")
       fail($sformatf("unknown test %s", test_name));
     $display("run %s on case %s: core_clk %.3f ns", test_name, case_name, core_period);
 
@@ -567,7 +682,12 @@ module force_tile_tb;
       run_clock();
     join_none
 
-    while (!finished()) @(cycle_done);
+    while (!finished()) begin
+      @(cycle_done);
+      close_empty_blocks();
+      if (pass < cut_block.size() && next_item >= plan.size() && blocks_done >= block_count.size())
+        fail($sformatf("pass %0d of the case ended before its reset found traffic to cut", pass));
+    end
     repeat (drain_edges) @(cycle_done);
     if (!finished()) fail("results arrived after the last expected one");
     if (own_words.size() != 0) fail($sformatf("%0d result beats beyond the expected results", own_words.size()));
@@ -575,6 +695,9 @@ module force_tile_tb;
     $display("%0d items launched, %0d passed east, %0d loads forwarded, %0d end marks, %0d east beats passed west, %0d resets",
              launched_items, passed_items, forwarded_loads, end_marks_sent, east_received, resets_done);
     if (forward_copies) $display("loads forwarded after arriving in phases %b", forward_phases);
+    if (cut_block.size() > 0)
+      $display("%0d passes of the case, the first %0d cut; at the first edge of the cuts %0d items showed on src_out and %0d beats on res_out",
+               pass + 1, cut_block.size(), first_edge_items, first_edge_beats);
     $display("res_out beats were captured up to %0d edges after res_out_ready was first sampled low", out_lead);
     $display("BENCH PASS");
     $finish;

@@ -12,6 +12,7 @@ module srf_engine_tb;
   localparam int ready_fall_edges = 4;
   localparam int stall_limit = 20000;
   localparam int drain_edges = 600;
+  localparam int release_gap_edges = 400;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -120,6 +121,13 @@ module srf_engine_tb;
   int held_run = 0;
   int longest_hold = 0;
   event cycle_done;
+
+  // the gap between the releases of the two resets
+  string gap_reset = "";
+  int gap_edges = 0;
+  bit first_access_due = 1'b0;
+  longint release_edge = 0;
+  longint release_accepted = 0;
 
   // the verdict goes out before $error, because Verilator stops at the first $error
   function automatic void fail(string reason);
@@ -494,6 +502,24 @@ module srf_engine_tb;
       fail($sformatf("result word %h withdrawn or changed before it was taken", last_result_data));
   endfunction
 
+  // While one reset is still low after the other has risen, neither port may transfer, and the bench offers the
+  // first beat throughout. That beat must be taken at the first edge at which fabric_ready is high.
+  function automatic void check_release_gap();
+    if (gap_reset != "") begin
+      gap_edges++;
+      if (snap_fabric_ready || snap_result_valid)
+        fail($sformatf("fabric_ready %b result_valid %b at edge %0d of the gap, with %s still low", snap_fabric_ready,
+                       snap_result_valid, gap_edges, gap_reset));
+      if (!snap_fabric_valid) fail($sformatf("no beat offered at edge %0d of the gap", gap_edges));
+    end else if (first_access_due && snap_fabric_ready) begin
+      first_access_due = 1'b0;
+      if (!snap_fabric_valid || accepted_beats != release_accepted)
+        fail($sformatf("first beat after the releases not offered at the first edge of fabric_ready, %0d beats taken before",
+                       accepted_beats - release_accepted));
+      $display("first beat taken %0d fab_clk edges after the second release", fab_edges - release_edge);
+    end
+  endfunction
+
   function automatic void drive_ports(bit fabric_taken);
     if (fabric_taken || !fabric_valid) begin
       if (fab_edges > judge_edge && tx_beats.size() > 0 && !chance(gap_pct)) begin
@@ -541,6 +567,7 @@ module srf_engine_tb;
     bit result_taken;
     fabric_taken = snap_fabric_valid && snap_fabric_ready;
     result_taken = snap_result_valid && snap_result_ready;
+    check_release_gap();
     check_ports();
     if (fabric_taken) accept_fabric(snap_fabric_data);
     if (result_taken) accept_result(snap_result_data);
@@ -640,6 +667,43 @@ module srf_engine_tb;
     cycles(short_hold_edges);
     late_groups.delete();
     fab_rst_n = 1'b1;
+  endtask
+
+  // both resets low together, one released, the other a long gap later, then the whole case
+  task automatic reset_in_order(bit core_first);
+    ready_forced = 1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    cycles(ready_fall_edges + 1);
+    queue_case();
+    cycles(power_up_edges - ready_fall_edges - 1);
+    if (core_first) begin
+      core_rst_n = 1'b1;
+      gap_reset = "fab_rst_n";
+      $display("core_rst_n released first, fab_rst_n low for %0d fab_clk cycles more", release_gap_edges);
+    end else begin
+      fab_rst_n = 1'b1;
+      gap_reset = "core_rst_n";
+      $display("fab_rst_n released first, core_rst_n low for %0d fab_clk cycles more", release_gap_edges);
+    end
+    gap_edges = 0;
+    cycles(release_gap_edges);
+    if (gap_edges != release_gap_edges) fail($sformatf("gap judged at %0d edges", gap_edges));
+    gap_reset = "";
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    first_access_due = 1'b1;
+    release_edge = fab_edges;
+    release_accepted = accepted_beats;
+    ready_forced = -1;
+    wait_idle();
+    drain();
+    if (first_access_due) fail("fabric_ready never rose after the releases");
+  endtask
+
+  task automatic run_reset_order();
+    reset_in_order(1'b1);
+    reset_in_order(1'b0);
   endtask
 
   task automatic run_plain();
@@ -828,7 +892,9 @@ module srf_engine_tb;
       gap_pct = 20;
       ready_pct = 80;
     end
-    if (test_name == "capacity" || test_name == "partial" || test_name == "empty" || test_name == "wrap") begin
+    if (test_name == "reset_order") case_name = "empty";
+    if (test_name == "capacity" || test_name == "partial" || test_name == "empty" || test_name == "wrap"
+        || test_name == "reset_order") begin
       gap_pct = 10;
       ready_pct = 90;
     end
@@ -865,6 +931,7 @@ module srf_engine_tb;
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
       "reset_tree": run_reset_tree();
+      "reset_order": run_reset_order();
       "reconfig": run_reconfig();
       "smoke", "backpressure", "capacity", "partial", "empty", "wrap", "bigleaf": run_plain();
       default: fail($sformatf("unknown test %s", test_name));

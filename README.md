@@ -22,9 +22,8 @@ worst; every project check passes and every bad input fails, and the hand-off mo
 netlists' timing. Release 1.0 (the layout of 0494b84, `runs/signoff-0494b84.rst`) is the earlier signed-off
 layout, without those changes.
 
-Open: `make release` on this layout (not run); power and static drop at SS and FF; a tile bench whose resets fall
-only after a rising edge and once traffic has drained (listed under Known gaps in the verification chapter); and
-the runs listed under Runs in the integration chapter.
+Open: `make release` on this layout (not run); power and static drop at SS and FF; and the runs listed under Runs
+in the integration chapter.
 
 The script of a hold ECO tried on the routed top of 7a88216, which later layouts do not need, is kept in
 `runs/scripts/hold_eco_7a88216.tcl`, outside the flow and CI; it runs on the build of 7a88216. Earlier layouts and
