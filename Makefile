@@ -7,9 +7,11 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 
+upper = $(shell echo $(1) | tr a-z A-Z)
+
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help lint ci ci-function ci-flow ci-early ci-floorplan-bad signoff release test-flow-scripts
+.PHONY: help lint ci ci-function ci-flow ci-early ci-floorplan-bad signoff release power-corners test-flow-scripts
 
 help:
 	@echo "make model      regenerate the reference model's test cases"
@@ -18,6 +20,7 @@ help:
 	@echo "make mutant-proofs  proofs that the top's surviving mutants cannot change an output under legal inputs"
 	@echo "make signoff    every level from a clean checkout through the sign-off command"
 	@echo "make release    the sign-off command's release run on the layouts that make signoff built"
+	@echo "make power-corners  the sign-off command's power and drop checks at SS and FF on those layouts"
 
 # the kit's SRAM model and the bench's clock-gate model stand in for the two library cells
 lint:
@@ -82,6 +85,29 @@ checks-all:
 	$(MAKE) --no-print-directory -k checks-bad || status=1; \
 	exit $$status
 
+# The top's release run counts the tile's release run, at the same bars, as the tile's own run.
 release:
 	$(SIGNOFF) run signoff/force_tile.toml --release -j 6 --out build/signoff/force_tile.release
-	$(SIGNOFF) run signoff/srf_engine.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/srf_engine.release
+	$(SIGNOFF) run signoff/srf_engine.toml --release -D tile_report=build/signoff/force_tile.release/report.json \
+		-j $(SIGNOFF_JOBS) --out build/signoff/srf_engine.release
+
+# The sign-off command's power and static-drop checks on the layouts that make signoff built, at SS and at FF, each
+# level in a folder of its own (build/signoff/LEVEL.power_ss, .power_ff). Sign-off judges both at TT. At another
+# corner the top adds to each tile instance the power of a tile run at that corner, and takes it only from a run of
+# every check, so the tile's run leaves out only record, whose power figure is the TT one. The two corners run side
+# by side.
+tile_checks_but_record := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen
+tile_checks_but_record := $(tile_checks_but_record),placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners
+tile_checks_but_record := $(tile_checks_but_record),parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+tile_checks_but_record := $(tile_checks_but_record),rebuilt,levels,goals,faults
+
+.PHONY: power-corners power-corner-ss power-corner-ff
+power-corners:
+	$(MAKE) --no-print-directory -j 2 power-corner-ss power-corner-ff
+
+power-corner-ss power-corner-ff: power-corner-%:
+	$(SIGNOFF) run signoff/force_tile.toml -D power_corner=$(call upper,$*) --only $(tile_checks_but_record) -j 4 \
+		--out build/signoff/force_tile.power_$*
+	$(SIGNOFF) run signoff/srf_engine.toml -D power_corner=$(call upper,$*) \
+		-D tile_report=build/signoff/force_tile.power_$*/report.json --only power,ir -j 4 \
+		--out build/signoff/srf_engine.power_$*

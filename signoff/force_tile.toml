@@ -1,6 +1,14 @@
 include = ["signoff/force_tile.limits.toml", "signoff/force_tile.ports.toml"]
 design = "designs/force_tile.json"
 
+# The corner of the power and drop checks: TT for sign-off; make power-corners runs those two checks again at SS
+# and at FF with -D power_corner=SS or FF, each in a folder of its own.
+[vars]
+power_corner = "TT"
+
+[power]
+corner = "$power_corner"
+
 [files]
 synth = "build/force_tile/1_synth.v"
 odb = "build/force_tile/6_final.odb"
