@@ -7,7 +7,8 @@ is on the west edge, where the fabric router abuts, and the supply enters from a
 M9. A 30 x 30 um keep-out on the south edge is left free for the die's thermal sensor and process monitor.
 
 Figures measured on a layout name the run that measured them. The layout of the current sources is the one that
-``make signoff`` built at 243ea58, signed off at both levels (Runs). Release 1.0, the layout of the make signoff of
+``make signoff`` built at 243ea58, signed off at both levels (Runs), and built again from an empty folder as the
+release build of 2d3d10c, which passed ``make release``. Release 1.0, the layout of the make signoff of
 0494b84, passed sign-off too but predates the fabric-reset repair of the RTL and the derated check arcs. Figures marked c5c5366
 come from the release build of that commit, at the earlier outline of a 126.144 x 100 um tile. The views of the
 build that is handed off take precedence over every figure here. Figures that rest on the typical-only SRAM model
@@ -141,7 +142,14 @@ level           share  static drop                                     run
 =============== ====== =============================================== ====================================
 
 The top's figure is an estimate, because it counts each SRAM at 4 mW and each tile at its own run's power through
-the tile's abstract.
+the tile's abstract. On the release build of 2d3d10c, the runs of ``make power-corners`` read the drop at SS and FF:
+
+=============== ======================== ========================
+level           SS, VDD and VSS          FF, VDD and VSS
+=============== ======================== ========================
+``force_tile``  0.120% and 0.113%        0.132% and 0.124%
+``srf_engine``  1.09% and 1.16%          1.14% and 1.22%
+=============== ======================== ========================
 
 Keep-out
 --------
@@ -166,8 +174,9 @@ level             power at TT on the workload      run
 ================= ================================ ==========================================
 
 The top's figure includes the twelve tiles at the power of the tile's own run and the six SRAMs at 4 mW each, the
-figure that the specification sets for the power grid. It is therefore an estimate. Power at SS and FF was not
-run at either level.
+figure that the specification sets for the power grid. It is therefore an estimate. On the release build of
+2d3d10c, the runs of ``make power-corners`` read 12.74 mW at SS and 19.94 mW at FF for the tile, and 206.6 mW at SS and
+298.3 mW at FF for the top, each tile instance counted at the tile's power at the same corner.
 
 Clocks
 ------
@@ -399,8 +408,12 @@ top's global route on (``runs/signoff-243ea58.rst``).
      - every check passes, and every bad input fails as it must
    * - ``make views``, ``make check-model_ports``, ``make check-model_ports-bad`` on the same build
      - every view written; every arc within 2 ps with the derates on both sides; the model with a setup arc shifted by 50 ps fails on its two arcs, and the top's slow model as written without the derates fails on all 550 check arcs
-   * - ``make release`` on the same build
-     - not run
+   * - the release build of 2d3d10c, both levels from an empty folder, ``make release`` on it
+     - SIGNOFF PASS force_tile (27 passed) and SIGNOFF PASS srf_engine (30 passed) with ``--release``; the tile the
+       same as at 243ea58, the top's detailed route and ECO different, setup +38.8 ps at SS and hold +3.7 ps at FF;
+       ``runs/release-2d3d10c.rst``
+   * - the runs of ``make power-corners`` on the release build of 2d3d10c
+     - power and static drop at SS and FF at both levels, every check passed (Static drop, Power)
    * - the make signoff of 7a88216, the first layout with the fabric-reset repair
      - SIGNOFF FAIL srf_engine on hold at the column-0 tiles' scan inputs and from ``scan_en`` in ``shift``, and on
        one register's clock edge; ``runs/signoff-7a88216.rst``
@@ -409,7 +422,6 @@ top's global route on (``runs/signoff-243ea58.rst``).
 
 The following were not run:
 
-- power and static drop at SS and FF, at either level,
 - a skew figure for ``fab_clk`` in flat timing, which the project's skew check does not cover (the top's final
   report gives one),
 - the capture cycle of scan and any test pattern, because only ``func`` and ``shift`` are constrained,

@@ -22,8 +22,15 @@ worst; every project check passes and every bad input fails, and the hand-off mo
 netlists' timing. Release 1.0 (the layout of 0494b84, `runs/signoff-0494b84.rst`) is the earlier signed-off
 layout, without those changes.
 
-Open: `make release` on this layout (not run); power and static drop at SS and FF; and the runs listed under Runs
-in the integration chapter.
+The release build of 2d3d10c (`runs/release-2d3d10c.rst`) built both levels again from an empty folder on the
+same flow and RTL, and `make release`'s runs read SIGNOFF PASS force_tile (27 passed) and SIGNOFF PASS srf_engine
+(30 passed) at the release bars, against the figures that 243ea58 recorded. The tile came out the same. The top's
+detailed route did not repeat that of 243ea58, and its ECO stage then swapped other cells, so the top of the
+release build meets setup by 38.8 ps at SS and hold by 3.7 ps at FF, at the same SRAM input. The runs of `make
+power-corners` on that build read power and static drop at SS and FF, all within the limits.
+
+Open: the top's detailed route does not repeat exactly from an empty folder at the same thread count (cause not
+traced), and the runs listed under Runs in the integration chapter.
 
 The script of a hold ECO tried on the routed top of 7a88216, which later layouts do not need, is kept in
 `runs/scripts/hold_eco_7a88216.tcl`, outside the flow and CI; it runs on the build of 7a88216. Earlier layouts and
@@ -46,8 +53,8 @@ final reports are the flows' own, and `make checks` are the project's checks of 
 | SLVT share | at most 32% of cells at each level | tile 2.2% of 50,407; top 21.8% of 54,204 | `make checks` |
 | channels | at most 10 um, keep-out gap aside | 9.968 um widest | `make checks` |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power only | tile M2-M5, top M2-M7 | floorplan checks; sign-off routing |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | tile 0.12%; top 1.04% on VDD, 1.12% on VSS from the bump points, estimate | sign-off |
-| power at TT, workload | reported | tile 15.07 mW; top 235.6 mW, estimate (SRAMs at 4 mW) | sign-off |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | at TT tile 0.12%; top 1.04% on VDD, 1.12% on VSS from the bump points, estimate; at SS and FF tile at most 0.13%, top at most 1.22% | sign-off; `make power-corners` on the release build of 2d3d10c |
+| power on the workload | reported | at TT tile 15.07 mW, top 235.6 mW, estimate (SRAMs at 4 mW); tile 12.74 / 19.94 mW and top 206.6 / 298.3 mW at SS / FF | sign-off; `make power-corners` on the release build of 2d3d10c |
 | walk step | at most 9 cycles | 8 cycles, held by an assertion in the RTL | bench runs of `srf_engine` |
 | tile-to-tile hop | exactly one cycle | one cycle in the bench | `force_tile_tb +test=hop` |
 | sustained throughput | at least 75% of peak | 96.5% of 12 interactions a cycle (model estimate 96.4%) | `srf_engine_tb +test=workload` |
@@ -67,6 +74,7 @@ the project's sign-off.
 | `make ci` | the test command that CI runs: lint, the four-state reset check, the benches, coverage and mutants through `signoff`, the mutant proofs, the tile through placement, the top's synthesis, `signoff --early` on both, and the floorplan checks with their bad inputs |
 | `make signoff` | both levels from synthesis to GDS, `signoff --record` on each, and the project's checks and their bad inputs (`make checks checks-bad`) beside the top's sign-off; 4 h 28 min from an empty folder at 0494b84 |
 | `make release` | `signoff --release` on both levels, against the figures that `make signoff` recorded |
+| `make power-corners` | the sign-off command's power and static-drop checks at SS and FF on both levels' layouts |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, pin order) under `build/views/`; `make check-model_ports` holds the models to the netlists' timing |
 | `make force_tile-final`, `make srf_engine-final` | one level to its routed database, GDS and parasitics |
 | `make checks` | scan shift, SLVT share, tile utilization, channel widths, flat timing and skew on the routed databases |
