@@ -427,6 +427,7 @@ force_tile   29 of 30       20 of 20         99.3%          98.7%          130
 srf_engine   28 of 30       19 of 20         99.6%          98.3%          1389
 ============ ============== ================ ============== ============== ========
 
+The release runs of both levels at 2d3d10c, on the same benches, read the same coverage and mutant figures.
 The tile's run leaves one survivor, ``tile_slots.sv:58``, and the top's run leaves three, in ``fp24_multiply``,
 ``tile_kernel_table`` and ``srf_packet_decoder``. ``srf_async_fifo.sv:106`` survived an earlier run of the top
 (27 of 30 and 18 of 20) and is not among the survivors of the run in the table.
