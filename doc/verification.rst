@@ -441,7 +441,9 @@ Known gaps
 ----------
 
 - The tile runs other than ``reset_falling`` split the high phase into two delays that each round up to the
-  picosecond, so they apply a period of 944 ps in place of 943 ps.
+  picosecond, so they apply a period of 944 ps in place of 943 ps. They also move ``rst_n`` 236 ps before a
+  falling edge, earlier than the 100 ps that the tile constraints allow (Tile constraints, Reset). In a simulation
+  without cell delays this is the same order of events as any arrival before the falling edge.
 - The resets of ``reset_order`` overlap only from an idle engine. No run holds both resets low together while
   packets or results are in flight.
 - The ``reset_tree`` run cuts the case's 63-node tree, and no run cuts a tree packet whose header found the engine
