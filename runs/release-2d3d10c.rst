@@ -66,6 +66,22 @@ slew is 268.8 ps at SS against 320 ps and the slowest register clock edge 51.5 p
 ``record`` found the figures within its bounds of those that the make signoff of 243ea58 recorded. ``drc`` ran its
 deck on 461 of the 2,304 windows, with 378,783 markers in the 18 rules that stock blocks break too, not judged.
 
+Project checks
+--------------
+
+``make -k checks`` ran on the final databases of this build after the release runs; every check passed.
+``make checks-bad`` was not run on this build::
+
+    flat_timing: SS func setup worst 8.9 ps at g_column[2].u_tile_south/bus/src_out[30]$_DFF_N_/D PASS
+    flat_timing: SS func hold worst 19.9 ps at u_walk/u_queue/g_entry[0].value[2]$_DFF_P_/SI PASS
+    flat_timing: FF func hold worst 3.7 ps at u_node_sram_low/u_macro/wd_in[99] PASS
+    flat_timing: FF shift hold worst 3.7 ps at u_node_sram_low/u_macro/wd_in[99] PASS
+    clock_skew: SS spread 61.6 ps over 97154 registers, ..., limit 100 ps PASS
+    clock_skew: FF spread 71.7 ps over 97154 registers, ..., limit 100 ps PASS
+    scan_shift srf_engine: 98298 flops in 12 chains, PASS
+    slvt_share: PASS srf_engine, 54204 cells, LVT 22213, RVT 20161, SLVT 11830, SLVT share 21.8%, limit 32%
+    channel_width: PASS srf_engine, 6 + 6 tiles, widest channel 9.968 um, limit 10 um
+
 Power and static drop at SS and FF
 ----------------------------------
 
