@@ -410,7 +410,7 @@ top's global route on (``runs/signoff-243ea58.rst``).
      - every view written; every arc within 2 ps with the derates on both sides; the model with a setup arc shifted by 50 ps fails on its two arcs, and the top's slow model as written without the derates fails on all 550 check arcs
    * - the release build of 2d3d10c, both levels from an empty folder, ``make release`` on it
      - SIGNOFF PASS force_tile (27 passed) and SIGNOFF PASS srf_engine (30 passed) with ``--release``; the tile the
-       same as at 243ea58, the top's detailed route and ECO different, setup +38.8 ps at SS and hold +3.7 ps at FF;
+       same as at 243ea58, the top's ECO stage different, setup +38.8 ps at SS and hold +3.7 ps at FF;
        ``runs/release-2d3d10c.rst``
    * - the runs of ``make power-corners`` on the release build of 2d3d10c
      - power and static drop at SS and FF at both levels, every check passed (Static drop, Power)

@@ -31,8 +31,9 @@ srf_engine: layout
 
 Global route gave the figures of the make signoff of 243ea58 (after repair, setup 1.9 ps and hold 23.7 ps at SS,
 setup 194.8 ps and hold 4.7 ps at FF), and the routed wires read the same +41.0 ps of setup at SS and -11.3 ps of
-hold at FF. Detailed routing ended with 0 violations but took 3,735 s against 3,081 s, and the ECO stage's clock
-levelling and swaps then took other cells, so the final layout is not that of 243ea58::
+hold at FF. Detailed routing ended with 0 violations in 3,735 s against 3,081 s. The ECO stage's clock levelling
+then made 10 swaps in 32 trials against 8 in 25, and its swaps took other cells, so the final layout is not that
+of 243ea58::
 
     eco: 104 launching flops to RVT for min misses in ff, 0 put back for max       (100 at 243ea58)
     eco: 42 cells on 50 paths with min misses in ff to RVT, 0 put back for max      (36 on 44 paths)
@@ -41,8 +42,9 @@ levelling and swaps then took other cells, so the final layout is not that of 24
     clock core_clk ss skew 66.4 ps over every sink, tiles included                  (69.6 ps)
     clock core_clk ff skew 69.9 ps over every sink, tiles included                  (69.9 ps)
 
-Where the two detailed routes part was not traced. Runs of the flow repeat only at a fixed thread count, and both
-routes ran on 12 threads, so the router's result also depends on something that this build did not hold fixed.
+Where the two builds part was not traced, because the build of 243ea58 is gone. Its routed database is the first
+that the worst slacks cannot tell apart, and both detailed routes ran on 12 threads, so either the router or the
+ECO stage depends on something that this build did not hold fixed.
 
 srf_engine: release run
 -----------------------

@@ -59,4 +59,4 @@ signoff-ebae8f4-top,srf_engine,final,25.8,0.0,2.8,0,0,,,"make signoff at ebae8f4
 signoff-243ea58-tile,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"make signoff at 243ea58: SIGNOFF PASS force_tile, 26 passed; figures equal those of 0494b84"
 signoff-243ea58-top,srf_engine,final,31.2,0.0,4.0,0,0,8114,54204,"make signoff at 243ea58 (global-route slew repair at 35%, 80 ps hold stages at tile scan inputs and scan_en, branch-net clock sinks to leaves): detailed route 0 violations in 3,081 s on 12 threads; SIGNOFF PASS srf_engine, 29 passed; flat setup +8.1 ps at SS, flat hold +4.0 ps at FF, flat skew 64.8 / 71.7 ps"
 release-2d3d10c-tile,force_tile,final,3.5,0.0,8.0,0,0,7082,50407,"release build from an empty folder: make release SIGNOFF PASS force_tile, 27 passed; figures equal those of 243ea58"
-release-2d3d10c-top,srf_engine,final,38.8,0.0,3.7,0,0,8114,54204,"release build from an empty folder: detailed route 0 violations in 3,735 s on 12 threads, differing from 243ea58 after it; make release SIGNOFF PASS srf_engine, 30 passed"
+release-2d3d10c-top,srf_engine,final,38.8,0.0,3.7,0,0,8114,54204,"release build from an empty folder: detailed route 0 violations in 3,735 s on 12 threads, ECO swaps differing from 243ea58; make release SIGNOFF PASS srf_engine, 30 passed"

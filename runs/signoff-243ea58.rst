@@ -150,7 +150,7 @@ recorded.
 
 The make signoff at 243ea58 ran from 05:20 to 08:07 on this machine: the top's global route to GDS took 1 h 33 min
 and its sign-off 1 h 13 min, with the project's checks and then ``make views`` and the model checks beside it.
-``make release`` ran on a rebuild of this layout from an empty folder, whose top differs after detailed routing
+``make release`` ran on a rebuild of this layout from an empty folder, whose top differs after the ECO stage
 (``runs/release-2d3d10c.rst``).
 
 Project checks

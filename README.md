@@ -25,13 +25,13 @@ layout, without those changes.
 The release build of 2d3d10c (`runs/release-2d3d10c.rst`) built both levels again from an empty folder on the
 same flow and RTL, and `make release`'s runs read SIGNOFF PASS force_tile (27 passed) and SIGNOFF PASS srf_engine
 (30 passed) at the release bars, against the figures that 243ea58 recorded. The tile came out the same. The top's
-detailed route did not repeat that of 243ea58, and its ECO stage then swapped other cells, so the top of the
+routed wires read the worst slacks of 243ea58, but its ECO stage then swapped other cells, so the top of the
 release build meets setup by 38.8 ps at SS and hold by 3.7 ps at FF, at the same SRAM input. `make checks` passes
 on that build (flat setup +8.9 ps at SS, flat hold +3.7 ps at FF, skew 61.6 / 71.7 ps at SS / FF), and the runs
 of `make power-corners` on it read power and static drop at SS and FF, all within the limits.
 
-Open: the top's detailed route does not repeat exactly from an empty folder at the same thread count (cause not
-traced), and the runs listed under Runs in the integration chapter.
+Open: the top's layout does not repeat exactly from an empty folder at the same thread count (where the builds
+part was not traced), and the runs listed under Runs in the integration chapter.
 
 The script of a hold ECO tried on the routed top of 7a88216, which later layouts do not need, is kept in
 `runs/scripts/hold_eco_7a88216.tcl`, outside the flow and CI; it runs on the build of 7a88216. Earlier layouts and
