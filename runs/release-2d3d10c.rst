@@ -42,9 +42,9 @@ of 243ea58::
     clock core_clk ss skew 66.4 ps over every sink, tiles included                  (69.6 ps)
     clock core_clk ff skew 69.9 ps over every sink, tiles included                  (69.9 ps)
 
-Where the two builds part was not traced, because the build of 243ea58 is gone. Its routed database is the first
-that the worst slacks cannot tell apart, and both detailed routes ran on 12 threads, so either the router or the
-ECO stage depends on something that this build did not hold fixed.
+Where the two builds part was not traced, because the build of 243ea58 is gone. The routed databases have the same
+worst slacks, which is all that the record of 243ea58 keeps of them, and both detailed routes ran on 12 threads, so
+either the router or the ECO stage depends on something that this build did not hold fixed.
 
 srf_engine: release run
 -----------------------
