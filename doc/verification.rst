@@ -444,6 +444,9 @@ Known gaps
   picosecond, so they apply a period of 944 ps in place of 943 ps. They also move ``rst_n`` 236 ps before a
   falling edge, earlier than the 100 ps that the tile constraints allow (Tile constraints, Reset). In a simulation
   without cell delays this is the same order of events as any arrival before the falling edge.
+- Two mechanisms each hold the fabric port closed during a compute reset, so ``reset_order`` alone passes with
+  either of them broken. A copy with the compute-closed flag never set fails ``reset_core``, and one with the flag
+  reset to 1 fails only ``reset_fab``, through its watchdog.
 - The resets of ``reset_order`` overlap only from an idle engine. No run holds both resets low together while
   packets or results are in flight.
 - The ``reset_tree`` run cuts the case's 63-node tree, and no run cuts a tree packet whose header found the engine
