@@ -84,6 +84,14 @@ Project checks
     slvt_share: PASS srf_engine, 54204 cells, LVT 22213, RVT 20161, SLVT 11830, SLVT share 21.8%, limit 32%
     channel_width: PASS srf_engine, 6 + 6 tiles, widest channel 9.968 um, limit 10 um
 
+``make views`` then wrote the hand-off views of this build in 3.7 min, and ``make check-model_ports`` held every
+arc of the models within 2 ps of the netlists' timing (tile 2.0 / 1.0 ps, top 1.3 / 0.8 ps at SS / FF)::
+
+    model_ports: PASS SS force_tile, every arc within 2 ps
+    model_ports: PASS FF force_tile, every arc within 2 ps
+    model_ports: PASS SS srf_engine, every arc within 2 ps
+    model_ports: PASS FF srf_engine, every arc within 2 ps
+
 Power and static drop at SS and FF
 ----------------------------------
 
