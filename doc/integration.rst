@@ -412,8 +412,9 @@ top's global route on (``runs/signoff-243ea58.rst``).
      - SIGNOFF PASS force_tile (27 passed) and SIGNOFF PASS srf_engine (30 passed) with ``--release``; the tile the
        same as at 243ea58, the top's ECO stage different, setup +38.8 ps at SS and hold +3.7 ps at FF;
        ``runs/release-2d3d10c.rst``
-   * - ``make checks``, ``make views`` and ``make check-model_ports`` on the release build of 2d3d10c
-     - every check passes; flat setup +8.9 ps at SS, flat hold +3.7 ps at FF, skew 61.6 / 71.7 ps; every model arc
+   * - ``make checks``, ``make checks-bad``, ``make views`` and ``make check-model_ports`` on the release build of
+       2d3d10c
+     - every check passes and every bad input fails; flat setup +8.9 ps at SS, flat hold +3.7 ps at FF, skew 61.6 / 71.7 ps; every model arc
        within 2 ps (tile 2.0 / 1.0 ps, top 1.3 / 0.8 ps at SS / FF)
    * - the runs of ``make power-corners`` on the release build of 2d3d10c
      - power and static drop at SS and FF at both levels, every check passed (Static drop, Power)

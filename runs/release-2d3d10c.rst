@@ -71,8 +71,8 @@ deck on 461 of the 2,304 windows, with 378,783 markers in the 18 rules that stoc
 Project checks
 --------------
 
-``make -k checks`` ran on the final databases of this build after the release runs; every check passed.
-``make checks-bad`` was not run on this build::
+``make -k checks`` ran on the final databases of this build after the release runs, and every check passed. ``make
+checks-bad`` ran after the views, and every bad input failed as it must::
 
     flat_timing: SS func setup worst 8.9 ps at g_column[2].u_tile_south/bus/src_out[30]$_DFF_N_/D PASS
     flat_timing: SS func hold worst 19.9 ps at u_walk/u_queue/g_entry[0].value[2]$_DFF_P_/SI PASS
