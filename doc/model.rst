@@ -111,7 +111,7 @@ A node's center of mass is the mass-weighted mean of its particles rounded to th
 the FP24 rounding of the exact sum. The workload tree has 241 nodes, 203 of them leaves, and its deepest level is 7.
 With a bucket of 8 it would need 435 nodes and with 12 it would need 326.
 
-A group is a run of 64 consecutive particles in tree order (8 x tiles per row in general), the last one partial when
+A group is a run of 48 consecutive particles in tree order (8 x tiles per row in general), the last one partial when
 the particle count is not a multiple. Its box is, on each axis, the shortest wrapped interval that holds every
 member. For an interval that starts at a and has width w, the center is a + floor(w/2) modulo 2\ :sup:`32` and the
 half-width is w - floor(w/2).
@@ -161,31 +161,35 @@ file                     contents
 
 The summary of a top case gives ``beats``, ``groups``, ``words``, ``interactions`` (the sum over groups of sources
 times i-particles), ``sources``, ``first_group_beat`` (the 0-based line of the first group header), and the
-estimate's ``estimated_window_cycles``, ``estimated_step_cycles`` and ``estimated_sustained_pct`` at 8 tiles per
+estimate's ``estimated_window_cycles``, ``estimated_step_cycles`` and ``estimated_sustained_pct`` at 6 tiles per
 row. A tile case gives ``items``, ``end_marks``, ``beats``, ``lines``, ``sources`` and ``pairs``.
 
 ============ ================================================ ===== ====== ===== ============ =============
 case         contents                                         beats groups words interactions window cycles
 ============ ================================================ ===== ====== ===== ============ =============
 ``smoke``    40 particles, a 37-node tree, groups of 5 and 3    230      2    26          206           300
-``workload`` the clustered workload, 16 groups of 64          2,680     16 3,088      672,192        42,542
-``partial``  the same generator with 1,000 particles, last    2,642     16 3,016      644,272        41,621
-             group of 40
-``empty``    a far group of 16 that accepts no source,          535      3   435       25,600         2,299
-             between two groups of 64
-``capacity`` 256 nodes, 1,024 particles, a leaf of 1,007,     1,839      3   579      195,968        12,877
-             three groups
-``wrap``     clumps on the box corner, edges and faces,         812      6   936       75,544         5,776
+``workload`` the clustered workload, 22 groups of 48, the     2,698     22 3,094      622,544        53,791
+             last of 16
+``partial``  the same generator with 1,000 particles, a group 2,664     22 3,034      595,712        52,141
+             of four behind the first group, last group of 40
+``empty``    a far group of 16 that accepts no source,          503      3   339       19,200         2,151
+             between two groups of 48
+``capacity`` 256 nodes, 1,024 particles, a leaf of 1,007,     1,810      4   484      162,928        16,735
+             four groups
+``wrap``     clumps on the box corner, edges and faces,         818      8   938       75,544         7,820
              groups across the edges
-``reconfig`` groups, a new kernel (S = -6, F = 34, theta =    1,989     13 2,449      190,288        14,436
-             0.7), groups, a new tree and particles, groups
-``bigleaf``  a group whose last accepted node is a leaf of      771      2   386       33,152         3,055
+``reconfig`` groups, a new kernel (S = -6, F = 34, theta =    4,108     22 2,890      208,708        24,948
+             0.7), groups, a new tree and particles, groups,
+             then the deciding thresholds, the cancelling
+             table and the clamp thresholds of the
+             verification chapter
+``bigleaf``  a group whose last accepted node is a leaf of      739      2   290       24,864         2,880
              152 particles, then a particle packet over that
              leaf and the same group again
 ============ ================================================ ===== ====== ===== ============ =============
 
-The window cycles are the throughput estimate's, at 8 tiles per row, from the first group header to the last result
-word.
+The figures are those of the summaries in ``tests/cases/``. The window cycles are the throughput estimate's, at 6
+tiles per row, from the first group header to the last result word.
 
 The tile case ``tile_basic`` sends the configuration, an end mark with no group, and then two groups. The first fills
 four slots and its 34 sources include a self-interaction, a separation of 2\ :sup:`31`, a squared distance equal to

@@ -97,7 +97,7 @@ Runs
      - result port handshake
    * - ``+test=reconfig``
      - reconfig
-     - the case with 20% idle gaps and ``result_ready`` high 80% of the time, two beats without bit 127 before the first header, and a packet of a reserved type and writes to unused top addresses after the first group; the case ends with the deciding thresholds and the cancelling table below
+     - the case with 20% idle gaps and ``result_ready`` high 80% of the time, two beats without bit 127 before the first header, and a packet of a reserved type and writes to unused top addresses after the first group; the case ends with the deciding thresholds, the cancelling table and the clamp thresholds below
      - packet rules, walk thresholds, FP24 add
    * - ``+test=capacity``
      - capacity
@@ -124,8 +124,8 @@ Runs
 the seed of the bench's own random sequence. ``+test=empty`` runs the ``empty`` case once after the ordinary
 power-up. Sign-off runs ``reset_order`` in its place, because it allows a bench at most twelve runs.
 
-The ``reconfig`` case ends with two configurations that each make every register or adder path change a result.
-In both, the group holds 48 i-particles at one position, so that every tile computes the same pairs.
+The ``reconfig`` case ends with three configurations. In the first two, which each make every register or adder
+path change a result, the group holds 48 i-particles at one position, so that every tile computes the same pairs.
 
 - Deciding thresholds. The group sits in the deepest leaf of a 500-particle tree. At each level the walk opens
   the node on the way to that leaf and about a third of the others, emits a third and skips a third, and the tile
@@ -137,6 +137,12 @@ In both, the group holds 48 i-particles at one position, so that every tile comp
   2\ :sup:`-15`) for k = 2\ :sup:`i` and 3 x 2\ :sup:`i`, so the factor takes every binary order from
   2\ :sup:`-1` to 2\ :sup:`-16` on both sides of zero, and the adder's near path normalizes by every count. F is
   50, so each factor's last bit reaches the accumulator.
+- Clamp thresholds. A group of 48 consecutive particles of a 400-particle tree, whose box has extent on every axis,
+  and the tile table of the deciding thresholds. The emit threshold of level 1 and the skip threshold of level 2
+  each equal the distance measure Q of a node whose center of mass lies strictly inside the box on exactly one
+  axis, and every other threshold is 2\ :sup:`32` - 1. Both nodes sit on their thresholds and are opened. ``make
+  model`` checks that lowering either threshold by one changes the group's words, and that a walk in which an axis
+  inside the box adds one step to Q, so that the first node is emitted and the second skipped, changes them too.
 
 Throughput window
 ~~~~~~~~~~~~~~~~~
@@ -323,6 +329,10 @@ a test, named below. The other survivors cannot change an output under legal inp
    * - ``srf_config_registers.sv:23``, address bit 0 of register 5
      - ``reconfig``
      - the deciding thresholds
+   * - ``srf_walk_box.sv:62``, an axis inside the group box clamped to one step instead of none (a one-line fault
+       outside the draws)
+     - ``reconfig``
+     - the clamp thresholds
 
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~

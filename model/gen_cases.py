@@ -239,6 +239,7 @@ def reconfig(root):
     packets += engine.groups(second, GROUP_SIZE, 2 * len(first_groups))
     packets += deciding_thresholds(19)
     packets += cancelling_table(20)
+    packets += clamp_thresholds(21)
     return top_case(root, "reconfig", packets)
 
 
@@ -344,6 +345,79 @@ def cancelling_table(sequence):
     ordered, ordered_masses, tree = engine.prepare(positions, masses)
     return [engine.configuration_packet(cancelling_writes() + walk), engine.tree_packet(tree),
             engine.particle_packet(0, ordered, ordered_masses), coincident_group(sequence, center)]
+
+
+def inside_axes(com, center, half):
+    # the axes on which a center of mass lies strictly inside the group box, where the walk's clamp gives a = 0
+    separation = np.abs(fp24.signed32_array(np.asarray(com, dtype=np.int64) - np.asarray(center, dtype=np.int64)))
+    return (separation < np.asarray(half, dtype=np.int64)).sum(axis=-1)
+
+
+def clamp_thresholds(sequence):
+    # A group box with extent on every axis. The emit threshold of one level and the skip threshold of a deeper
+    # level each equal the measure Q of a node whose center of mass lies inside the box on exactly one axis, so
+    # that axis adds nothing to Q, the node sits on its threshold and the walk opens it. Had the inside axis added
+    # one step, the first node would be emitted and the second skipped.
+    positions, masses = engine.clustered_workload(400, seed=23)
+    ordered, ordered_masses, tree = engine.prepare(positions, masses)
+    members = range(100, 100 + GROUP_SIZE)
+    center, half = engine.bounding_box(ordered[members])
+    if min(half) == 0:
+        raise AssertionError("the group box is flat on an axis")
+    group = engine.group_packet(sequence, center, half, ordered[members], members)
+    tile = kernel.tile_writes(split_radius=Fraction(5, 32), span_exponent=-1)
+    setup = [engine.tree_packet(tree), engine.particle_packet(0, ordered, ordered_masses)]
+    measure = octree.distance_measure(tree.com, center, half)
+    inside = inside_axes(tree.com, center, half)
+
+    def packets(skip, emit):
+        writes = [(engine.SKIP_BASE + level, value) for level, value in enumerate(skip)]
+        writes += [(engine.EMIT_BASE + level, value) for level, value in enumerate(emit)]
+        return [engine.configuration_packet(tile + writes)] + setup + [group]
+
+    def forces(skip, emit):
+        return engine.Engine().run(flatten(packets(skip, emit)))
+
+    def lowered(values, level):
+        return [value - (number == level) for number, value in enumerate(values)]
+
+    skip = [octree.THRESHOLD_LIMIT] * 16
+    emit = [octree.THRESHOLD_LIMIT] * 16
+    chosen = []
+    for flavour in ("emit", "skip"):
+        codes = octree.decisions(tree, center, half, skip, emit)
+        deepest = max(chosen, default=0)
+        candidates = [n for n in visited_nodes(tree, codes)
+                      if inside[n] == 1 and measure[n] > 0 and tree.level[n] > deepest and codes[n] != octree.EMIT]
+        for node in candidates:
+            level = int(tree.level[node])
+            trial_skip = list(skip)
+            trial_emit = list(emit)
+            (trial_emit if flavour == "emit" else trial_skip)[level] = int(measure[node])
+            expected = forces(trial_skip, trial_emit)
+            if flavour == "emit" and forces(trial_skip, lowered(trial_emit, level)) != expected:
+                break
+            if flavour == "skip" and forces(lowered(trial_skip, level), trial_emit) != expected:
+                break
+        else:
+            raise AssertionError(f"no node decides the {flavour} threshold on its boundary")
+        skip, emit = trial_skip, trial_emit
+        chosen.append(level)
+
+    # the same walk with an inside axis counted as one step must change the group's words
+    expected = forces(skip, emit)
+    measure_function = octree.distance_measure
+
+    def clamped_at_one(com, center, half):
+        return measure_function(com, center, half) + inside_axes(com, center, half)
+    octree.distance_measure = clamped_at_one
+    try:
+        changed = forces(skip, emit)
+    finally:
+        octree.distance_measure = measure_function
+    if changed == expected:
+        raise AssertionError("a step of one on an inside axis does not change the words")
+    return packets(skip, emit)
 
 
 def bigleaf(root):
