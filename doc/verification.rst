@@ -391,23 +391,24 @@ Results
 ``signoff run signoff/force_tile.toml --only design,bench,coverage,mutants -j 2`` passes every run of the tile,
 and ``signoff run signoff/srf_engine.toml --only design,bench,coverage,mutants -j 2`` every run of the top.
 Verilator 5.046 reports these times for the single runs (``walltime`` in each run's log of a run with ``--only
-design,bench -j 2``, so with two runs at a time):
+design,bench -j 2``, so with two runs at a time; the top's of dbe8cb6, the tile's of an earlier run on the same
+tile bench):
 
 =========================== ========= ========
 run                         result    seconds
 =========================== ========= ========
-top ``smoke``               pass      0.031
-top ``workload``            pass      2.932
-top ``reset_core``          pass      3.451
-top ``reset_fab``           pass      1.578
-top ``backpressure``        pass      0.825
-top ``reconfig``            pass      1.127
-top ``capacity``            pass      1.016
-top ``partial``             pass      2.446
-top ``reset_order``         pass      0.323
-top ``wrap``                pass      0.458
-top ``bigleaf``             pass      0.173
-top ``reset_tree``          pass      0.794
+top ``smoke``               pass      0.032
+top ``workload``            pass      1.623
+top ``reset_core``          pass      1.650
+top ``reset_fab``           pass      1.095
+top ``backpressure``        pass      0.465
+top ``reconfig``            pass      0.648
+top ``capacity``            pass      0.659
+top ``partial``             pass      1.507
+top ``reset_order``         pass      0.187
+top ``wrap``                pass      0.213
+top ``bigleaf``             pass      0.086
+top ``reset_tree``          pass      0.453
 tile ``tile_basic``         pass      0.004
 tile ``tile_r1``            pass      0.018
 tile ``hop``                pass      0.003
@@ -416,7 +417,7 @@ tile ``backpressure``       pass      0.010
 tile ``reset_falling``      pass      0.011
 =========================== ========= ========
 
-The 12 top runs take 15.1 s together. The ``workload`` run measured a window of 53,787 core cycles for 622,544
+The 12 top runs take 8.6 s together. The ``workload`` run measured a window of 53,787 core cycles for 622,544
 interactions::
 
     FIGURE sustained_pct 96.5
@@ -427,24 +428,26 @@ both resets, and nothing at the later edges. In ``reset_order`` the first beat w
 ``fab_rst_n`` rose when ``core_rst_n`` was released first, and 20 edges after ``core_rst_n`` rose when ``fab_rst_n``
 was released first.
 
-The tile's mutant run took 2 min 12 s and the top's 23 min 11 s, both with ``-j 2``, the mutants check alone taking
-the seconds below.
+The tile's mutant run took 2 min 12 s and the top's, at dbe8cb6 and beside a CI run, 22 min 24 s, both with ``-j
+2``, the mutants check alone taking the seconds below.
 
 ============ ============== ================ ============== ============== ========
 level        all mutants    control mutants  lines          branches       seconds
 ============ ============== ================ ============== ============== ========
 force_tile   29 of 30       20 of 20         99.3%          98.7%          130
-srf_engine   28 of 30       19 of 20         99.6%          98.3%          1389
+srf_engine   28 of 30       19 of 20         99.6%          98.3%          1342
 ============ ============== ================ ============== ============== ========
 
-The release runs of both levels at 2d3d10c, on the same benches, read the same coverage and mutant figures.
+The release runs of both levels at 2d3d10c read the same coverage and mutant figures, the top's with the
+``reconfig`` case before the clamp thresholds.
 The tile's run leaves one survivor, ``tile_slots.sv:58``, and the top's run leaves three, in ``fp24_multiply``,
 ``tile_kernel_table`` and ``srf_packet_decoder``. ``srf_async_fifo.sv:106`` survived an earlier run of the top
 (27 of 30 and 18 of 20) and is not among the survivors of the run in the table.
 
 Built with ``--x-assign unique --x-initial unique``, the tile runs and the top's smoke, reset_fab, reset_tree,
-partial and reset_order runs pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every run of
-both benches passes from all ones (``+verilator+rand+reset+1``). The walk's step-bound assertion is held off until
+partial, reset_order and reconfig runs pass from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), and every
+run of both benches passes from all ones (``+verilator+rand+reset+1``); the top's runs from all ones and reconfig's
+from random starts were run again on the bench of dbe8cb6. The walk's step-bound assertion is held off until
 the first reset.
 
 Known gaps

@@ -35,7 +35,9 @@ part was not traced), and the runs listed under Runs in the integration chapter.
 
 The script of a hold ECO tried on the routed top of 7a88216, which later layouts do not need, is kept in
 `runs/scripts/hold_eco_7a88216.tcl`, outside the flow and CI; it runs on the build of 7a88216. Earlier layouts and
-working builds are in `runs/history.rst`. The RTL last changed at d1664d6.
+working builds are in `runs/history.rst`. The RTL last changed at d1664d6. Since 2d3d10c only test cases and documents
+changed: dbe8cb6 ends the `reconfig` case with the clamp thresholds, and `signoff run signoff/srf_engine.toml
+--only design,bench,coverage,mutants -j 2` passes on it (verification chapter); the layouts were not built again.
 
 ## Targets
 
